@@ -1,0 +1,373 @@
+Ecossaise-PFE specification
+===========================
+
+Ecossaise-PFE (``pfe``) is the power-fail flush engine of a computational-storage
+SSD controller. When power fails, it takes compressed chunks from the compression
+engine, packs them byte by byte into 16 KiB NAND pages, protects each stripe with a
+parity page and a map page, and sends the pages to the flash fabric. The block also
+carries the fabric's 544-bit read-return bus across its outline at a fixed latency.
+It is one flat level in ASAP7 with 16 SRAM macros, closed at 1.40 GHz at the slow
+corner.
+
+The ports and registers, with the outcome wherever requests meet on one address or
+resource, are in the interface description (``interface.rst``). This document gives
+the behaviour, the data formats, the memories, the clocks and the floorplan.
+
+Parameters
+----------
+
+======== ======= ===== ==================================================
+Name     Default Range Meaning
+======== ======= ===== ==================================================
+SLOTS    6       4..8  die slots, which is the number of data pages in a stripe
+======== ======= ===== ==================================================
+
+The stripe is ``SLOTS`` data pages, one parity page and one map page, so it has
+``SLOTS + 2`` pages. The die order table has ``SLOTS + 2`` entries (at most 10).
+
+Normal operation
+----------------
+
+After reset the engine is idle and ``in_ready`` is low. A flush starts on a rising
+edge of ``pfail_req`` or on a write of 1 to ``CTRL.START``. At the start the engine
+copies the die order table into its own registers and checks the copy. It then
+raises ``in_ready`` and packs every chunk that arrives into pages.
+
+#. The intake takes one 32-byte beat per ``clk_core`` cycle. The first beat of each
+   frame is a header. The data beats that follow carry the chunk's bytes in order.
+#. The fill pointer gives every data byte its place: the page of the stripe (page
+   index 0 to ``SLOTS - 1``), the row (0 to 508) and the byte lane (0 to 31). Bytes
+   are packed with no gap, so a chunk starts at the byte after the previous one.
+   When a page's data area is full, the next byte goes to row 0 of the next page of
+   the stripe, so a chunk can continue across a page boundary and a stripe boundary.
+#. Data page ``k`` of a stripe is built in die slot ``k``. When its data area is full,
+   the slot writes the trailer into rows 509 to 511 and the page is ready to send.
+#. The parity unit builds the XOR of the stripe's data pages, trailers included.
+#. Every chunk gives a map record, and chunks with consecutive LBAs share one record.
+#. After the stripe's last data page, the parity page and then the map page are sent.
+#. An end-of-stream header closes the flush. The open page is filled with zero bytes
+   (padding), the stripe is closed with the pages it has, and the remaining pages are
+   sent. When the fabric has accepted the last beat, ``STATUS.DONE`` is set, the
+   engine is idle again and ``in_ready`` stays low until the next flush.
+
+The pages of a stripe leave in die order: data pages 0 to ``k - 1``, parity, map.
+Data page ``i`` goes to die ``ORDER[i]``, the parity page to ``ORDER[SLOTS]`` and the
+map page to ``ORDER[SLOTS + 1]``. Stripes leave in the order in which they were
+filled, and every page is sent whole, as 512 beats with ``eg_last`` on the last.
+
+Throughput
+~~~~~~~~~~
+
+The egress sends 32 bytes per ``clk_fab`` cycle, 51.2 GB/s, and a page every 512
+cycles. Every page of a stripe takes the same time at the egress, so the sustained
+rate of data pages is 51.2 x SLOTS / (SLOTS + 2) GB/s, 38.4 GB/s at six slots. The
+intake takes at most 44.8 GB/s less one header beat per chunk. The worst chunk for
+the intake is 513 bytes, one header and 17 data beats, or 39.9 GB/s, so the egress
+sets the rate at four to seven slots. From the second stripe of a flush on, while the
+host keeps up and ``eg_ready`` is high, the egress sends a beat in every ``clk_fab``
+cycle. The first stripe starts with an empty engine, so its pages leave as they fill.
+
+At eight slots a stripe needs a data page every 560 ``clk_core`` cycles, and chunks of
+513 to 523 bytes (and some lengths up to 610) fill a page in up to 572 cycles, so the
+intake then sets the rate, about 2% below the egress rate. The planned six slots keep
+4.3% of margin.
+
+Frame format
+------------
+
+A frame is one header beat followed by the chunk's data beats, with ``in_last`` on
+its last beat. Byte ``i`` of a beat is ``in_data[8i+7:8i]``.
+
+Header beat
+~~~~~~~~~~~
+
+========== ====== ======================================================
+Bits       Name   Meaning
+========== ====== ======================================================
+63:0       LBA    logical block address of the chunk
+76:64      LENGTH chunk length in bytes, 512 to 4096
+79:77      --     ignored
+81:80      KIND   0 data chunk, 1 end of stream, 2 and 3 reserved
+255:82     --     ignored
+========== ====== ======================================================
+
+A data chunk has ``ceil(LENGTH / 32)`` data beats. Data beat ``j`` carries chunk
+bytes ``32j`` to ``32j + 31``. The last beat carries ``LENGTH - 32(n - 1)`` bytes in
+its low lanes, and its upper lanes are ignored.
+
+An end-of-stream frame is the header alone, with ``in_last`` set. Its other fields
+are ignored. An end-of-stream header without ``in_last`` ends the flush all the same,
+and no further beat is taken in that flush.
+
+Framing errors
+~~~~~~~~~~~~~~
+
+A bad frame never costs more than its declared length in the pages and one trailer
+entry, so the page and stripe bounds hold for any input.
+
+* A chunk whose ``in_last`` comes before its declared length is padded with zero
+  bytes to that length. ``in_ready`` is low while the padding is generated.
+* A chunk that runs past its declared length is cut there. Its remaining beats are
+  accepted and dropped up to and including the beat with ``in_last``.
+* A LENGTH below 512 is taken as 512, and one above 4096 as 4096.
+* KIND 2 or 3 is taken as a data chunk.
+
+Each of these sets ``STATUS.FRAME_ERR``. A header beat with ``in_last`` set and KIND 0
+is a short frame: the chunk is all padding.
+
+Page format
+-----------
+
+A page is 16384 bytes, 512 rows of 32 bytes. Byte ``b`` of a page is byte lane
+``b mod 32`` of row ``b div 32``. Rows 0 to 508 are the data area (16288 bytes).
+Rows 509 to 511 hold the trailer. Padding bytes are zero.
+
+Trailer
+~~~~~~~
+
+The trailer is 48 little-endian 16-bit words. Word ``w`` is bytes ``2w`` and
+``2w + 1`` of row 509 onwards (row 509 holds words 0 to 15).
+
+======== ============================================================================
+Word     Contents
+======== ============================================================================
+0 to 32  chunk entries in byte order; unused entries are 0xFFFF
+33       number of entries used (0 to 33)
+34       data end: the byte offset where padding starts, or 16288 for a full page
+35       page index in the stripe (0 to SLOTS - 1)
+36 to 47 zero
+======== ============================================================================
+
+An entry holds the byte offset (0 to 16287) of a chunk's first byte in bits 13:0.
+A page whose first byte continues a chunk from the previous page has the entry
+0x8000 first (bit 15 marks a continued chunk, at offset 0). A chunk is at least 512
+bytes, so at most 32 chunks start in a data area, and 33 entries always suffice.
+A chunk ends where the next entry starts, at the data end, or, if neither is in the
+page, continues on the next page. The data end is needed because the last chunk of a
+flush is followed by padding.
+
+Parity page
+~~~~~~~~~~~
+
+Each byte of the parity page is the XOR of the same byte of the stripe's data pages,
+trailers and padding included. A stripe closed after its first page has that page as
+its parity page.
+
+Map page
+~~~~~~~~
+
+The map page lists the stripe's map records, two in each even row, and ends with a
+summary and a CRC-32C.
+
+========== ==========================================================================
+Rows       Contents
+========== ==========================================================================
+2a         record 2a in bytes 0 to 15, record 2a + 1 in bytes 16 to 31, or zero
+2a + 1     zero, for a = 0 to 254
+510        zero
+511        summary in bytes 0 to 27, CRC-32C in bytes 28 to 31
+========== ==========================================================================
+
+Records come only from chunks that start in the stripe, so a stripe holds at most
+32 x SLOTS records and the records end before row 510.
+
+Summary row (row 511):
+
+======== ====================================================================
+Bytes    Contents
+======== ====================================================================
+0 to 1   number of records (little-endian)
+2 to 5   stripe number within the flush, from 0 (little-endian)
+6        number of data pages in the stripe
+7        SLOTS
+8 to 17  die order used by the flush, one entry a byte; entries past SLOTS + 1 are 0xFF
+18 to 27 zero
+28 to 31 CRC-32C (little-endian) of page bytes 0 to 16379
+======== ====================================================================
+
+The CRC is CRC-32C (Castagnoli, reflected polynomial 0x82F63B78, initial value
+0xFFFFFFFF, final XOR 0xFFFFFFFF) over the page bytes in order.
+
+Map record
+~~~~~~~~~~
+
+========== ========= ===============================================================
+Bits       Name      Meaning
+========== ========= ===============================================================
+63:0       LBA       LBA of the record's first chunk
+79:64      COUNT     number of chunks, which cover LBA to LBA + COUNT - 1
+83:80      PAGE      page index in the stripe of the first chunk's first byte
+97:84      OFFSET    byte offset of the first chunk in that page
+127:98     --        zero
+========== ========= ===============================================================
+
+A chunk extends the open record when its LBA equals the record's LBA plus COUNT
+(modulo 2^64) and it starts in the same stripe. Otherwise the open record is closed and the chunk opens
+a new one. The stripe's close also closes its open record. The chunks of a record lie
+one after another in page order, so the trailers give each chunk's extent.
+
+Die order
+---------
+
+The die order table (``ORDER0`` and ``ORDER1``) holds ``SLOTS + 2`` die IDs of 4
+bits. The engine copies it when a flush starts, and the copy is used for the whole
+flush, so writes to the table during a flush act on the next flush only. If the copy
+holds the same ID twice, the flush uses the order 0, 1, ..., SLOTS + 1 instead and
+``STATUS.ORDER_ERR`` is set.
+
+Egress
+------
+
+Each page is 512 beats on ``eg_*``, row 0 first, with ``eg_die`` and ``eg_kind`` held
+for the whole page and ``eg_last`` on row 511. ``eg_kind`` is 0 for data, 1 for parity,
+2 for map and 3 for an abort beat. An abort beat carries zero data with ``eg_last``
+set, and ends a page that was cut by a ``clk_core`` reset (see Resets).
+
+Memories
+--------
+
+============ ============== =====================================================
+Instances    Macro          Use
+============ ============== =====================================================
+2 x SLOTS    fakeram7_256x256 die slots, two macros each
+2            fakeram7_256x256 parity page
+2            fakeram_256x128  extent ring of 512 map records
+============ ============== =====================================================
+
+Row ``r`` of a page lies in macro ``r mod 2`` at address ``r div 2``, so one access of
+both macros at address ``a`` gives the row pair ``2a`` and ``2a + 1`` (512 bits). Record
+``i`` of the extent ring lies in macro ``i mod 2`` at address ``i div 2``. Each stripe's
+records start at an even record number, so one access of both macros gives two
+records.
+
+The macros are single-port with no write mask, so each slot and the parity unit keep
+the partial row in flip-flops and write only whole rows. A macro takes one access
+(read or write) per ``clk_core`` cycle. A read returns data in the next cycle, and
+the read data holds until the next read.
+
+Port schedule
+~~~~~~~~~~~~~
+
+Every macro gives egress reads priority, and a write or a parity read that meets one
+waits, so the intake slows and the egress never does.
+
+============== ==================================== ====================================
+Macros         Accesses                             Worst-case load per macro
+============== ==================================== ====================================
+slot k         row writes while the page fills;     writes 0.5 per cycle while filling;
+               egress reads of the full page;       reads 0.571 (egress) plus 0.5 (parity
+               parity reads (slots 0 and 1 only)    reads of slots 0 and 1) = 1.07
+parity         reads and writes of the parity RMW;  1.0 while page 3 onwards fills at the
+               egress reads of the parity page      full rate, 0.571 while draining, never
+                                                    both at once
+extent ring    record writes; egress reads of the   writes 0.06, reads 0.571 while the
+               map page                             map page is read
+============== ==================================== ====================================
+
+Egress reads of a slot never meet its writes, because a slot is written only after its
+previous page has left and is read by the egress only when its page is complete. The
+parity reads of slots 0 and 1 can meet the slot's trailer writes, and wait for them. The parity SRAMs
+are written for a stripe only after the previous stripe's parity page has been
+accepted, so the parity drain and the parity writes never overlap. The only load
+over one access per cycle is on slots 0 and 1 while page 2 reads them back during
+their own egress. The parity reads then wait, and the intake slows for about 10% of
+that page.
+
+Parity
+------
+
+The parity page of a stripe is built in the two parity SRAMs from the funnel bus:
+
+* Pages 0 and 1 do not touch the parity SRAMs. They fill while the previous stripe's
+  parity page drains.
+* Page 2 initializes the parity page. For each row pair it reads the same row pair of
+  slots 0 and 1 and writes the XOR of the three.
+* Pages 3 onwards read, XOR and write each row pair.
+* A stripe closed with one or two pages is initialized from slots 0 and 1 alone (slot
+  1 taken as zero for one page) in a pass of its own.
+
+No parity row of a stripe is written until the previous stripe's parity page has been
+accepted by the fabric, so a parity page cut by a ``clk_fab`` reset can be sent again.
+The fill pointer enforces this: it starts page 2 of a stripe, or closes a stripe of one
+or two pages, only once the previous parity page has been accepted. Slots 0 and 1 are
+kept until the parity unit has read them back. A parity read of slot 1 can meet the
+slot's own trailer writes at the start of page 2, so a slot grants a parity read only
+in a cycle with neither an egress read nor a write of its own.
+
+The parity unit rebuilds every row of every data page from the funnel bus with its
+own partial row and trailer, because slots in column pairs B and C have no path back
+to it. It handles a row pair once both rows are complete: the read opens when the odd
+row completes and the write follows when the read data is back. At the full row rate
+the parity macros are busy in every cycle from page 3 on, so the two trailer pairs
+at the end of each page (rows 508 to 511) are queued and the intake is held for a few
+cycles while they are written. A pair of the same address comes back only about 500
+rows later, so a read never meets a pending write to its own address. An assertion
+checks this instead of forwarding logic.
+
+Resets
+------
+
+Each domain has its own reset, active low and asynchronous at its pin:
+``rst_core_n``, ``rst_csr_n`` and ``rst_fab_n``. Each is synchronized into every domain
+that uses it, and the synchronized reset clears every flip-flop of that domain
+synchronously. Every reset must be held low for at least 24 ns, which is more than 33
+``clk_core``, 16 ``clk_csr`` and 38 ``clk_fab`` cycles, so that every synchronizer sees
+it and every handshake between the domains clears. A port accepts no transfer from
+the cycle in which its domain's synchronized reset is active until the cycle after it
+ends.
+
+========== =========================================================================
+Reset      What it does alone
+========== =========================================================================
+rst_core_n Ends the flush: every page in the slots and parity SRAMs is lost and the
+           engine is idle. The egress finishes the beat that it presents, then sends an
+           abort beat if a page was in progress, and sends nothing more until both
+           ``clk_core`` and ``clk_fab`` are out of reset. The CSR registers keep their
+           values, ``STATUS.BUSY`` clears, and no ``STATUS.DONE`` or interrupt follows.
+           The count of pages accepted ignores the beat held through the reset and
+           the abort beat, so they free nothing in a later flush.
+rst_fab_n  Clears the egress FIFO and the egress port, so ``eg_valid`` falls and the page
+           in progress is cut. The pass-through side band clears. The flush continues:
+           once both sides are out of reset, the oldest page not yet accepted is sent
+           again from row 0, followed by every later page. No page is lost or repeated
+           after it has been accepted whole, because the count of accepted pages that
+           crosses back to ``clk_core`` is not cleared by this reset.
+rst_csr_n  Returns every CSR register to its reset value. A flush in progress
+           continues with its own copy of the die order table, and its completion sets
+           ``STATUS.DONE`` in the reset registers. No command is repeated and no event
+           is invented.
+========== =========================================================================
+
+Events between ``clk_core`` and ``clk_csr`` travel as toggles. Both ends of every toggle
+are reset by either reset, and the receiving end ignores the toggle from the first
+cycle in which either reset is active until two cycles after both have ended, so a
+reset of one side alone neither repeats a command nor creates an event. An event of
+the ``clk_core`` side in that window is held as pending and sent once the window has
+ended, so a flush that ends during a ``clk_csr`` reset still sets DONE.
+
+Clocks and modes
+----------------
+
+========= ============= =========================================================
+Clock     Period        Domain
+========= ============= =========================================================
+clk_core  714.2857 ps   intake, fill pointer, funnel, slots, parity, map records,
+                        flush sequencer, egress reader, FIFO write side, all SRAMs
+clk_csr   1428.5714 ps  AXI4-Lite slave and CSR registers
+clk_fab   625 ps        pass-through, FIFO read side, egress port
+scan_clk  10 ns         every scan flip-flop in mode shift
+========= ============= =========================================================
+
+``clk_core`` and ``clk_csr`` come from one generator with aligned edges, and the
+constraints give ``clk_csr`` exactly twice the ``clk_core`` period. Paths between them
+are timed with one ``clk_core`` period. A ``clk_csr`` level is seen in two ``clk_core``
+cycles, so events between them are toggles or held levels. ``clk_fab`` is asynchronous
+to both, and every crossing to or from it goes through a two-stage synchronizer or
+the egress FIFO.
+
+The modes are ``func`` and ``shift``. In shift, ``test_mode`` and ``scan_en`` are 1, a
+clock mux in each functional domain passes ``scan_clk``, the SRAM enables are held off
+and every flip-flop shifts. There are 16 chains from ``scan_in[15:0]`` to
+``scan_out[15:0]``. A chain never leaves its functional clock domain, and none ends on
+a synchronizer's first stage. Each die slot has its own clock gate, whose test enable
+is ``scan_en``.
