@@ -10,6 +10,7 @@
     "rtl/pfe_intake.sv",
     "rtl/pfe_fill.sv",
     "rtl/pfe_funnel.sv",
+    "rtl/pfe_trailer.sv",
     "rtl/pfe_slot.sv",
     "rtl/pfe_parity.sv",
     "rtl/pfe_extent.sv",

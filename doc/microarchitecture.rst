@@ -55,8 +55,9 @@ pfe_clock_gate    clk, en, test_en, gclk (ICG cell; ``test_en`` is ``scan_en``)
 pfe_clock_mux     clk_func, clk_test, sel, clk_out (``clk_test`` when ``sel`` is 1)
 pfe_sync          clk, rst, d, q: two flip-flops, parameter WIDTH (each bit synchronized
                   on its own)
-pfe_reset_sync    clk, rst_n_in, rst: three flip-flops; ``rst`` is 1 while the input is low
-                  and for three cycles after it rises
+pfe_reset_sync    clk, rst_n_in, rst: three flip-flops with no reset of their own; ``rst``
+                  rises three cycles after the input falls and falls three cycles after
+                  it rises
 ================= ==========================================================================
 
 Intake: pfe_intake (core_clk)

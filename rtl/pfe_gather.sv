@@ -334,10 +334,10 @@ module pfe_gather #(
   assign wr_last = e_last;
 
   // the gap keeps the chain empty behind a waiting entry
-  a_no_overrun : assert property (@(posedge clk) disable iff (rst || restart)
+  a_no_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart !== 1'b0)
     !(e_wait && d_valid));
 
-  a_credit : assert property (@(posedge clk) disable iff (rst || restart)
+  a_credit : assert property (@(posedge clk) disable iff (rst !== 1'b0 || restart !== 1'b0)
     in_flight <= 4'd8);
 
 endmodule
