@@ -1,0 +1,3 @@
+# Cells that no step may use
+
+set_dont_use $::env(DONT_USE_CELLS)

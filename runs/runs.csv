@@ -1,0 +1,11 @@
+run,rtl,stage,cells,clk_core_wns_ps,clk_csr_wns_ps,clk_fab_wns_ps,tns_ps,hold_wns_ps,overflow,drc,design_area_um2,utilization_pct,record
+synth-01,first complete RTL,synthesis,87214,,,,,,,,54034,,synth-01.rst
+place-01,first complete RTL,placed,,-149.2,198.6,-422.8,-48714,,,,57807,63,place-01.rst
+place-02,first complete RTL,placed,,-305.0,21.7,-344.6,-406627,,0.099,,58186,64,place-01.rst
+place-03,first complete RTL,placed and repaired,,6.9,187.2,-160.9,-36649,,0.094,,58434,64,place-01.rst
+place-04,first complete RTL,placed and repaired,,-21.4,210.5,-88.4,-17355,,0.096,,59150,65,place-01.rst
+synth-02,second RTL,synthesis,94016,,,,,,,,54889,,synth-02.rst
+place-05,second RTL,placed and repaired,112828,-113.0,180.6,-102.1,-40890,,0.099,,58843,63,place-05.rst
+place-06,second RTL,placed and repaired,,-19.7,166.8,-74.9,-13893,,0.096,,58959,63,place-06.rst
+synth-03,third RTL (egress and parity changes),synthesis,93126,,,,,,,,54901,,place-07.rst
+place-07,third RTL (egress and parity changes),placed and repaired,112249,15.9,213.9,23.9,0,,0.096,,59117,64,place-07.rst
