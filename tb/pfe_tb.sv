@@ -26,6 +26,7 @@ module pfe_tb;
   localparam int FAB_PHASE_PS = 211;
   localparam int FAB_HIGH_PS = 312;
   localparam int FAB_LOW_PS = 313;
+  localparam int SCAN_HALF_PS = 5000;
 
   localparam int EG_ALWAYS = 0;
   localparam int EG_RANDOM = 1;
@@ -83,6 +84,15 @@ module pfe_tb;
   assign in_valid = in_valid_drive & rst_core_n;
   assign eg_ready = eg_ready_drive & rst_fab_n;
 
+  // the clock of each domain, as the clock muxes of dut select it
+  logic         core_clock;
+  logic         csr_clock;
+  logic         fab_clock;
+
+  assign core_clock = test_mode ? scan_clk : clk_core;
+  assign csr_clock = test_mode ? scan_clk : clk_csr;
+  assign fab_clock = test_mode ? scan_clk : clk_fab;
+
   pfe dut (
     .clk_core    (clk_core),
     .clk_csr     (clk_csr),
@@ -139,6 +149,12 @@ module pfe_tb;
   int     slots = 6;
   int     errors = 0;
   bit     checks_on = 0;
+
+  // scan_clk phase
+  bit     functional_clocks = 1;
+  bit     test_mode_request = 0;
+  bit     edge_checks = 0;
+  bit     edge_sampled = 0;
 
   // random numbers, the same in every simulator
   longint unsigned random_state = 64'h9E3779B97F4A7C15;
@@ -356,14 +372,14 @@ module pfe_tb;
       write_strobe = strobe;
       write_pending = 1;
       while (write_accepts < target)
-        @(posedge clk_csr);
+        @(posedge csr_clock);
     endtask
 
     static task csr_write(bit [11:0] address, bit [31:0] value, bit [3:0] strobe = 4'hF);
       int target = write_responses + 1;
       csr_write_accept(address, value, strobe);
       while (write_responses < target)
-        @(posedge clk_csr);
+        @(posedge csr_clock);
       csr_resp = write_result;
     endtask
 
@@ -372,7 +388,7 @@ module pfe_tb;
       read_address = address;
       read_pending = 1;
       while (read_responses < target)
-        @(posedge clk_csr);
+        @(posedge csr_clock);
       csr_data = read_result;
       csr_resp = read_result_resp;
     endtask
@@ -447,6 +463,18 @@ module pfe_tb;
       end
     endfunction
 
+    // add chunks of 512 and 513 bytes at scattered LBAs, so that each makes a record
+    static function void add_scattered(ref pfe_frame frames [$], input longint total);
+      longint remaining = total;
+      while (remaining > 0) begin
+        int length = chance(50) ? 512 : 513;
+        if (remaining - length < 512)
+          length = int'(remaining);
+        frames.push_back(make_chunk(random_lba(), length));
+        remaining -= length;
+      end
+    endfunction
+
     // build the model and queue the beats; the die order is the one that START will copy
     static task prepare_flush(pfe_frame frames [$]);
       longint bytes = 0;
@@ -516,7 +544,7 @@ module pfe_tb;
     static task wait_egress_drained(int limit_ns);
       realtime deadline = $realtime + limit_ns;
       while ((expected.size() > 0 || received_rows > 0) && $realtime < deadline)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       if (expected.size() > 0 || received_rows > 0)
         fail($sformatf("%0d pages not received (%0d rows of the next)", expected.size(), received_rows));
     endtask
@@ -528,7 +556,7 @@ module pfe_tb;
       deadline = $realtime + 2000;
       if (irq_enable) begin
         while (csr_irq !== 1'b1 && $realtime < deadline)
-          @(posedge clk_csr);
+          @(posedge csr_clock);
         if (csr_irq !== 1'b1)
           fail("no interrupt after the last page");
         csr_read(ADDR_STATUS);
@@ -576,6 +604,12 @@ module pfe_tb;
     static task pulse_reset(bit core, bit csr, bit fab, int length_ps = RESET_PS);
       $display("reset%s%s%s at %0.3f ns for %0d ps", core ? " clk_core" : "", csr ? " clk_csr" : "",
                fab ? " clk_fab" : "", $realtime, length_ps);
+      assert_resets(core, csr, fab);
+      #(length_ps * 1ps);
+      release_resets(core, csr, fab);
+    endtask
+
+    static function void assert_resets(bit core, bit csr, bit fab);
       if (core) begin
         rst_core_n = 0;
         core_cut = 1;
@@ -597,20 +631,22 @@ module pfe_tb;
         received_rows = 0;
         fab_reset_flag = 1;
       end
-      #(length_ps * 1ps);
+    endfunction
+
+    static function void release_resets(bit core, bit csr, bit fab);
       if (core)
         rst_core_n = 1;
       if (csr)
         rst_csr_n = 1;
       if (fab)
         rst_fab_n = 1;
-    endtask
+    endfunction
 
     // after a clk_core reset, wait for the cut page to end and the egress to fall silent
     static task wait_egress_quiet();
       int silent = 0;
       for (int i = 0; i < 4000 && silent < 64; i++) begin
-        @(posedge clk_fab);
+        @(posedge fab_clock);
         if (eg_valid === 1'b1)
           silent = 0;
         else
@@ -624,7 +660,7 @@ module pfe_tb;
 
     static task expect_idle(int core_cycles, string what);
       repeat (core_cycles)
-        @(posedge clk_core);
+        @(posedge core_clock);
       csr_read(ADDR_STATUS);
       if (csr_data[0] !== 1'b0)
         fail($sformatf("%s: BUSY is set", what));
@@ -650,7 +686,7 @@ module pfe_tb;
       realtime deadline = $realtime + limit_ns;
       while ((pages_received - flush_pages_base < pages ||
               (pages_received - flush_pages_base == pages && received_rows < rows)) && $realtime < deadline)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       if ($realtime >= deadline)
         fail($sformatf("egress did not reach page %0d row %0d", pages, rows));
     endtask
@@ -834,6 +870,36 @@ module pfe_tb;
       add_bytes(frames, longint'(slots + 2) * DATA_BYTES - 1000);
       frames.push_back(make_end());
       run_flush(frames, 1, 300000);
+
+      // the map page held while the end of stream closes the next stripe, in both halves
+      eg_mode = EG_ALWAYS;
+      intake_gap_percent = 0;
+      run_held_map(1, 2 * DATA_BYTES + 5000);
+      run_held_map(2, DATA_BYTES + 3000);
+    endtask
+
+    // Hold the map page of the last full stripe until the end of stream has closed the stripe
+    // after it, so that both halves of the extent ring are taken. Only the close at the end of
+    // stream can overtake a map page, because the last row of a stripe waits for slot 0.
+    static task run_held_map(int full_stripes, longint tail_bytes);
+      pfe_frame frames [$];
+      add_scattered(frames, longint'(full_stripes * slots) * DATA_BYTES + tail_bytes);
+      frames.push_back(make_end());
+      prepare_flush(frames);
+      start_flush();
+      while (!(expected.size() > 0 && expected[0].kind == KIND_MAP && expected[0].stripe == full_stripes - 1 &&
+               received_rows >= 40))
+        @(posedge fab_clock);
+      eg_mode = EG_HOLD;
+      $display("map page of stripe %0d held at row %0d", full_stripes - 1, received_rows);
+
+      // wait for the end of stream, the padding and the close
+      while (intake_data.size() > 0)
+        @(posedge core_clock);
+      repeat (800)
+        @(posedge core_clock);
+      eg_mode = EG_ALWAYS;
+      finish_flush(300000);
     endtask
 
     static task test_eos();
@@ -1037,7 +1103,7 @@ module pfe_tb;
       fork
         csr_write_ok(ADDR_CTRL, {30'd0, irq_enable, 1'b1});
         begin
-          @(posedge clk_csr);
+          @(posedge csr_clock);
           pfail_req = 1;
           #(4ns);
           pfail_req = 0;
@@ -1054,7 +1120,7 @@ module pfe_tb;
       start_flush();
       wait_egress_drained(20000);
       repeat (40)
-        @(posedge clk_csr);
+        @(posedge csr_clock);
       csr_expect(ADDR_STATUS, STATUS_DONE, "DONE");
       if (csr_irq !== 1'b1)
         fail("no interrupt with DONE and IRQ_EN");
@@ -1064,18 +1130,18 @@ module pfe_tb;
       csr_expect(ADDR_STATUS, STATUS_DONE, "DONE after writing 0 to it");
       set_irq_enable(0);
       repeat (3)
-        @(posedge clk_csr);
+        @(posedge csr_clock);
       if (csr_irq !== 1'b0)
         fail("interrupt with IRQ_EN clear");
       set_irq_enable(1);
       repeat (3)
-        @(posedge clk_csr);
+        @(posedge csr_clock);
       if (csr_irq !== 1'b1)
         fail("no interrupt after IRQ_EN set with DONE");
       csr_write_ok(ADDR_STATUS, 32'h2);
       csr_expect(ADDR_STATUS, 0, "DONE cleared");
       repeat (3)
-        @(posedge clk_csr);
+        @(posedge csr_clock);
       if (csr_irq !== 1'b0)
         fail("interrupt after DONE cleared");
       csr_expect(ADDR_PAGES, model.pages.size(), "PAGES held after the flush");
@@ -1102,13 +1168,13 @@ module pfe_tb;
       wait_rows(1, 150, 100000);
       eg_mode = EG_HOLD;
       repeat (40)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       if (eg_valid !== 1'b1)
         fail("no beat on offer under backpressure");
       held_data = eg_data;
       held_die = eg_die;
       $display("clk_core reset with row %0d of %s on offer", received_rows, expected[0].describe());
-      @(posedge clk_core);
+      @(posedge core_clock);
       #(100ps);
       cut_allowance = 1;
       pulse_reset(1, 0, 0);
@@ -1118,7 +1184,7 @@ module pfe_tb;
       prepare_flush(next);
       taken_before = intake_taken;
       repeat (60)
-        @(posedge clk_core);
+        @(posedge core_clock);
       if (eg_valid !== 1'b1 || eg_data !== held_data || eg_die !== held_die)
         fail("the beat on offer did not hold through the clk_core reset");
       eg_mode = EG_RANDOM;
@@ -1140,7 +1206,7 @@ module pfe_tb;
       // START toggle at 1: a clk_core reset alone repeats no command
       eg_mode = EG_ALWAYS;
       repeat (50)
-        @(posedge clk_core);
+        @(posedge core_clock);
       #(200ps);
       pulse_reset(1, 0, 0);
       small_frames(next, 1300);
@@ -1168,13 +1234,13 @@ module pfe_tb;
       wait_rows(2, 180, 100000);
       eg_mode = EG_HOLD;
       repeat (80)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       $display("clk_fab reset at row %0d of %s", received_rows, expected[0].describe());
       #(37ps);
       pulse_reset(0, 0, 1);
       eg_mode = EG_ALWAYS;
       repeat (20)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       eg_mode = EG_RANDOM;
 
       // the parity page of that stripe
@@ -1183,7 +1249,7 @@ module pfe_tb;
         fail("parity page not next");
       eg_mode = EG_HOLD;
       repeat (30)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       $display("clk_fab reset at row %0d of %s", received_rows, expected[0].describe());
       #(101ps);
       pulse_reset(0, 0, 1);
@@ -1195,10 +1261,10 @@ module pfe_tb;
       #(11ps);
       pulse_reset(0, 0, 1);
       while (expected.size() > 0 && expected[0].kind != KIND_PARITY)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       eg_hold_last = 1;
       while (expected.size() > 0 && !(received_rows == 511 && eg_valid === 1'b1))
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       $display("clk_fab reset at row %0d of %s", received_rows, expected[0].describe());
       #(200ps);
       pulse_reset(0, 0, 1);
@@ -1216,7 +1282,7 @@ module pfe_tb;
       run_flush_until_done(frames);
       csr_write_ok(ADDR_ORDER0, 32'h01234567);
       repeat (30)
-        @(posedge clk_core);
+        @(posedge core_clock);
       #(150ps);
       pulse_reset(0, 1, 0);
 
@@ -1263,7 +1329,7 @@ module pfe_tb;
 
       // again with the toggle at 1 after that flush
       repeat (20)
-        @(posedge clk_core);
+        @(posedge core_clock);
       #(300ps);
       pulse_reset(0, 1, 0);
       set_irq_enable(1);
@@ -1284,7 +1350,7 @@ module pfe_tb;
       start_flush();
       wait_egress_drained(50000);
       for (int i = 0; i < 2000 && csr_irq !== 1'b1; i++)
-        @(posedge clk_csr);
+        @(posedge csr_clock);
       if (csr_irq !== 1'b1)
         fail("no interrupt after the last page");
       intake_enabled = 0;
@@ -1301,7 +1367,7 @@ module pfe_tb;
       intake_enabled = 1;
       csr_write_accept(ADDR_CTRL, {30'd0, irq_enable, 1'b1}, 4'hF);
       repeat (offset)
-        @(posedge clk_core);
+        @(posedge core_clock);
       #(100ps);
       pulse_reset(core, !core, 0);
       if (core) begin
@@ -1312,7 +1378,7 @@ module pfe_tb;
         // the command may be lost, never repeated
         irq_enable = 0;
         repeat (10)
-          @(posedge clk_csr);
+          @(posedge csr_clock);
         csr_read(ADDR_STATUS);
         if (csr_data[0] !== 1'b1 && intake_taken == taken_before) begin
           $display("START lost to the clk_csr reset at offset %0d, started again", offset);
@@ -1331,17 +1397,17 @@ module pfe_tb;
       start_flush();
       eg_hold_last = 1;
       while (!(expected.size() == 1 && received_rows == 511 && eg_valid === 1'b1))
-        @(posedge clk_fab);
-      @(posedge clk_fab);
+        @(posedge fab_clock);
+      @(posedge fab_clock);
       eg_hold_last = 0;
       while (expected.size() > 0)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       if (which == 2) begin
         repeat (offset)
-          @(posedge clk_fab);
+          @(posedge fab_clock);
       end else begin
         repeat (offset)
-          @(posedge clk_core);
+          @(posedge core_clock);
       end
       #(90ps);
       pulse_reset(which == 0, which == 1, which == 2);
@@ -1350,7 +1416,7 @@ module pfe_tb;
         0: begin
           // the flush is over or cut: DONE may be set, nothing is sent
           repeat (50)
-            @(posedge clk_csr);
+            @(posedge csr_clock);
           csr_read(ADDR_STATUS);
           $display("clk_core reset %0d cycles after the last beat: DONE %b", offset, csr_data[1]);
           if ((csr_data & ~STATUS_DONE) !== 0)
@@ -1399,7 +1465,7 @@ module pfe_tb;
       start_flush();
       wait_rows(random_range(1, slots + 1), random_range(0, 511), 200000);
       repeat (random_range(0, 20))
-        @(posedge clk_core);
+        @(posedge core_clock);
       #(random_range(1, 700) * 1ps);
       $display("all resets at row %0d of %s", received_rows, expected.size() ? expected[0].describe() : "none");
       pulse_reset(1, 1, 1);
@@ -1478,20 +1544,61 @@ module pfe_tb;
       pulse_reset(0, 0, 1);
       finish_flush();
       repeat (20)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       #(211ps);
       pulse_reset(0, 0, 1, RESET_PS + 5000);
       repeat (7)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       #(99ps);
       pulse_reset(1, 0, 0);
       repeat (7)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
       #(99ps);
       pulse_reset(0, 1, 0);
       set_irq_enable(1);
       repeat (200)
-        @(posedge clk_fab);
+        @(posedge fab_clock);
+      test_scan_clock();
+    endtask
+
+    // Run every domain on scan_clk with test_mode high and scan_en low. A domain clocked on the
+    // falling edge shows in the exact handshake latencies and in the edge monitor.
+    static task test_scan_clock();
+      pfe_frame frames [$];
+
+      // reset on the functional clocks, then stop them and select scan_clk
+      $display("scan_clk on every domain: resets at %0.3f ns", $realtime);
+      assert_resets(1, 1, 1);
+      repeat (8)
+        @(posedge csr_clock);
+      functional_clocks = 0;
+      test_mode_request = 1;
+      while (test_mode !== 1'b1)
+        @(posedge scan_clk);
+
+      // hold the resets for 40 scan_clk cycles, more than each domain needs
+      repeat (40)
+        @(posedge scan_clk);
+      @(negedge scan_clk);
+      release_resets(1, 1, 1);
+      $display("scan_clk on every domain: resets released at %0.3f ns", $realtime);
+      edge_checks = 1;
+
+      // register access with its exact latencies
+      repeat (8)
+        @(posedge csr_clock);
+      csr_expect(ADDR_ID, {16'h50FE, 8'h01, 4'h0, 4'(slots)}, "ID on scan_clk");
+      check_reset_registers("reset value on scan_clk");
+      check_counters_clear("counters on scan_clk");
+
+      // a flush of two data pages
+      set_irq_enable(1);
+      add_bytes(frames, DATA_BYTES + 3000);
+      frames.push_back(make_end());
+      run_flush(frames, 0, 200000);
+      repeat (20)
+        @(posedge scan_clk);
+      edge_checks = 0;
     endtask
 
     static task test_rebuild();
@@ -1536,7 +1643,7 @@ module pfe_tb;
 
   // clk_core and clk_csr from one process, so that their edges fall in one time step
   initial begin
-    forever begin
+    while (functional_clocks) begin
       #(core_low_ps * 1ps);
       clk_core = 1;
       clk_csr = ~clk_csr;
@@ -1547,7 +1654,7 @@ module pfe_tb;
 
   initial begin
     #(FAB_PHASE_PS * 1ps);
-    forever begin
+    while (functional_clocks) begin
       clk_fab = 1;
       #(FAB_HIGH_PS * 1ps);
       clk_fab = 0;
@@ -1555,7 +1662,47 @@ module pfe_tb;
     end
   end
 
-  always @(posedge clk_core) begin
+  always #(SCAN_HALF_PS * 1ps) scan_clk = ~scan_clk;
+
+  // Change test_mode only at a falling edge of scan_clk, and from this block rather than the
+  // class, because the pin reaches the clock muxes of dut through logic alone.
+  always @(negedge scan_clk)
+    test_mode <= test_mode_request;
+
+  // With every domain on scan_clk, each registered output must change just after a rising edge.
+  // An output that moves between the falling and the rising edge belongs to a domain clocked
+  // on the wrong edge.
+  logic         core_outputs;
+  logic [807:0] fab_outputs;
+  logic [41:0]  csr_outputs;
+  logic         core_outputs_fall;
+  logic [807:0] fab_outputs_fall;
+  logic [41:0]  csr_outputs_fall;
+
+  assign core_outputs = in_ready;
+  assign fab_outputs = {rr_out_data, rr_out_side, eg_valid, eg_data, eg_die, eg_kind, eg_last};
+  assign csr_outputs = {csr_awready, csr_wready, csr_bvalid, csr_bresp, csr_arready, csr_rvalid, csr_rdata,
+                        csr_rresp, csr_irq};
+
+  always @(negedge scan_clk) begin
+    edge_sampled = edge_checks;
+    core_outputs_fall = core_outputs;
+    fab_outputs_fall = fab_outputs;
+    csr_outputs_fall = csr_outputs;
+  end
+
+  always @(posedge scan_clk) begin
+    if (edge_sampled && edge_checks) begin
+      if (core_outputs !== core_outputs_fall)
+        pfe_bench::fail("in_ready changed after a falling edge of scan_clk");
+      if (fab_outputs !== fab_outputs_fall)
+        pfe_bench::fail("a clk_fab output changed after a falling edge of scan_clk");
+      if (csr_outputs !== csr_outputs_fall)
+        pfe_bench::fail("a control port output changed after a falling edge of scan_clk");
+    end
+  end
+
+  always @(posedge core_clock) begin
     bit taken;
     taken = 0;
     if (!rst_core_n) begin
@@ -1594,7 +1741,7 @@ module pfe_tb;
       pfe_bench::fail("in_ready is unknown");
   end
 
-  always @(posedge clk_fab) begin
+  always @(posedge fab_clock) begin
     bit ready;
 
     if (!rst_fab_n)
@@ -1653,7 +1800,7 @@ module pfe_tb;
     eg_ready_drive <= #(DRIVE_PS * 1ps) ready;
   end
 
-  always @(posedge clk_fab) begin
+  always @(posedge fab_clock) begin
     bit side_zero;
     bit side_free;
 
@@ -1691,7 +1838,7 @@ module pfe_tb;
     rr_in_side <= #(DRIVE_PS * 1ps) pfe_bench::random_word();
   end
 
-  always @(posedge clk_csr) begin
+  always @(posedge csr_clock) begin
     if (!rst_csr_n)
       csr_low_cycles++;
     else
@@ -1703,7 +1850,7 @@ module pfe_tb;
   end
 
   // AXI4-Lite master: one write and one read in flight
-  always @(posedge clk_csr) begin
+  always @(posedge csr_clock) begin
     if (!rst_csr_n) begin
       csr_awvalid <= #(DRIVE_PS * 1ps) 0;
       csr_wvalid <= #(DRIVE_PS * 1ps) 0;
@@ -1792,7 +1939,6 @@ module pfe_tb;
   // main
 
   initial begin
-    int limit_us = 400;
     if ($value$plusargs("test=%s", test_name))
       ;
     if ($value$plusargs("seed=%d", seed))
@@ -1811,12 +1957,16 @@ module pfe_tb;
       pfe_bench::fail("CRC-32C of the check string is wrong");
 
     // power-on reset of all three domains
+    // The design's assertions stay off until the reset has passed every reset synchronizer,
+    // because the synchronized resets are unknown for their first three clock edges.
+    $assertoff;
     #(RESET_PS * 1ps);
+    $asserton;
     rst_core_n = 1;
     rst_csr_n = 1;
     rst_fab_n = 1;
     repeat (8)
-      @(posedge clk_core);
+      @(posedge core_clock);
     checks_on = 1;
 
     pfe_bench::csr_read(ADDR_ID);
@@ -1843,7 +1993,7 @@ module pfe_tb;
     endcase
 
     repeat (20)
-      @(posedge clk_fab);
+      @(posedge fab_clock);
     if (expected.size() != 0 && !core_cut)
       pfe_bench::fail($sformatf("%0d pages never received", expected.size()));
     if (late_responses > 0)
