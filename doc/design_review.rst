@@ -204,8 +204,9 @@ Review of the revised plan
      - Page 2 starts one cycle after row 508 of page 1, so its parity read of slot 1 pair
        0 meets slot 1's own trailer writes on one macro.
      - serious
-     - A slot grants a parity read only in a cycle with no egress read and no write of
-       its own.
+     - The parity unit reads slot 0 or 1 back only four cycles after the slot's last
+       row, once its trailer writes are done. An assertion in the slot checks that no read
+       meets a write.
      - every bench run; SRAM wrapper assertion
    * - T2
      - A one-chunk flush: ``eos_done`` comes before the slot's ``page_done``, so an

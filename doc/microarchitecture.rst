@@ -178,8 +178,8 @@ fb_* (one stage)         in    funnel bus at the slot's column
 page_done                out   pulse: the page, trailer included, is written
 er_valid, er_addr[7:0]   in    egress read of pair ``er_addr`` in this cycle
 pr_req, pr_addr[7:0]     in    parity read request (slots 0 and 1)
-pr_gnt                   out   the parity read is done in this cycle (``pr_req``, no
-                               ``er_valid`` and no write of the slot's own)
+pr_gnt                   out   the parity read is done in this cycle (``pr_req`` and no
+                               ``er_valid``)
 rd_data[511:0]           out   the pair read in the previous cycle; holds until the next read
 ======================== ===== ==============================================================
 
@@ -200,6 +200,8 @@ Port                       Dir   Meaning
 ========================== ===== ============================================================
 fbA_*                      in    funnel bus, stage A
 test_hold                  in    holds the SRAM enables off
+parity_free                in    the previous parity page has been accepted (checked by
+                                 an assertion on every parity write)
 hold                       out   registered: no new beat may be issued by the fill pointer
 pr_req0, pr_req1           out   read requests to slots 0 and 1
 pr_addr[7:0]               out   their address
@@ -214,8 +216,12 @@ slots_read                 out   pulse: the stripe no longer needs slots 0 and 1
 The parity unit rebuilds each row of every page from stage A, trailer included, and
 handles each complete pair by its page index: pages 0 and 1 nothing, page 2 reads the
 pair from slots 0 and 1 and writes the XOR of the three, pages 3 onwards read, XOR and
-write the parity pair. ``hold`` rises early enough that three more beats after it still
-fit. At a close marker with one or two pages, it runs a pass over the 256 pairs that
+write the parity pair. Stage A is registered once inside the unit, with the decode of
+each beat, and the write decision is a register, so one more cycle passes from a beat to
+the reads and writes it causes. ``hold`` rises early enough that four more beats after it
+still fit. The first read of slot 0 or 1 for a stripe waits four cycles after the last
+row of page 0 or 1, so that it never meets that slot's trailer writes, and an assertion
+in the slot checks it. At a close marker with one or two pages, it runs a pass over the 256 pairs that
 writes slot 0 XOR slot 1 (slot 1 taken as zero for one page). ``slots_read`` follows the
 last read of slots 0 and 1 for the stripe (the end of page 2, or of that pass), and
 ``parity_done`` the last parity write. The fill pointer has already waited for the

@@ -266,7 +266,7 @@ extent ring    record writes; egress reads of the   writes 0.06, reads 0.571 whi
 
 Egress reads of a slot never meet its writes, because a slot is written only after its
 previous page has left and is read by the egress only when its page is complete. The
-parity reads of slots 0 and 1 can meet the slot's trailer writes, and wait for them. The parity SRAMs
+parity reads of slots 0 and 1 start only after the slot's trailer writes. The parity SRAMs
 are written for a stripe only after the previous stripe's parity page has been
 accepted, so the parity drain and the parity writes never overlap. The only load
 over one access per cycle is on slots 0 and 1 while page 2 reads them back during
@@ -291,8 +291,8 @@ accepted by the fabric, so a parity page cut by a ``clk_fab`` reset can be sent 
 The fill pointer enforces this: it starts page 2 of a stripe, or closes a stripe of one
 or two pages, only once the previous parity page has been accepted. Slots 0 and 1 are
 kept until the parity unit has read them back. A parity read of slot 1 can meet the
-slot's own trailer writes at the start of page 2, so a slot grants a parity read only
-in a cycle with neither an egress read nor a write of its own.
+slot's own trailer writes at the start of page 2, so the parity unit waits four cycles
+after the last row of a page before it reads that slot.
 
 The parity unit rebuilds every row of every data page from the funnel bus with its
 own partial row and trailer, because slots in column pairs B and C have no path back
@@ -371,3 +371,78 @@ and every flip-flop shifts. There are 16 chains from ``scan_in[15:0]`` to
 ``scan_out[15:0]``. A chain never leaves its functional clock domain, and none ends on
 a synchronizer's first stage. Each die slot has its own clock gate, whose test enable
 is ``scan_en``.
+
+Floorplan
+---------
+
+The data flows from west to east, and the floorplan follows it. The intake, fill
+pointer, funnel and the first pass-through stage stand in a west band beside the
+west pins. The sixteen SRAMs stand in three column pairs, three macros tall and
+flush with the north and south core edges. In each pair the west column is
+mirrored (MY) so that its pins face east, the east column is not (R0), and the two
+face a logic channel that holds the logic of the macros on both sides. The egress
+FIFO, egress port, CRC-32C and the second pass-through stage stand in an east band
+beside the east pins.
+
+============== ===================================================================
+Region         Contents
+============== ===================================================================
+West band      intake, fill pointer, funnel stage 0, pass-through stage 1
+Column pair A  slot 0 (north), parity (middle), slot 1 (south), funnel stage A
+Column pair B  slots 2, 3 and 4, funnel stage B
+Column pair C  CSR unit, flush sequencer and map records (north, no macro),
+               slot 5 (middle), extent ring (south), funnel stage C
+East band      egress reader's last stage, CRC-32C, egress FIFO and port,
+               pass-through stage 2
+============== ===================================================================
+
+The macros block M1 to M4 only, so the traffic from west to east (the funnel bus,
+the 512-bit gather chain and the 544-bit pass-through) runs on M5 to M7 over the
+macros, with repeaters and pipeline registers in the channels. Signals use M2 to
+M7 (M1 only inside cells), and M8 and M9 carry power.
+
+========== =============================================================
+Edge       Pins
+========== =============================================================
+West       ``in_*``, ``rr_in_*`` (803 pins)
+East       ``rr_out_*``, ``eg_*`` (809 pins)
+North      ``csr_*``, ``pfail_req``
+South      clocks, resets, ``test_mode``, ``scan_en``, ``scan_in``,
+           ``scan_out``
+========== =============================================================
+
+Outline
+~~~~~~~
+
+The core is sized so that standard cells and macros fill 62% of it at the start of
+global placement. That area counts every cell that stands then: the synthesized
+cells with every flop already swapped for its scan twin, the tap and end cells,
+and the buffers on the ports. The figures below are those of the second synthesis
+(run synth-02) and the floorplan of run place-07.
+
+================================================ ==============
+Item                                             Area (um2)
+================================================ ==============
+Synthesized standard cells (94,016)              13,611
+Scan twins for 21,574 flops (+0.073 each)        1,573
+Tap and end cells (12,071)                       352
+Fourteen 256x256 SRAMs (33.25 x 84 um)           39,102
+Two 256x128 SRAMs (16.72 x 84 um)                2,809
+Port buffers (1,720)                             151
+Start of global placement                        57,596
+================================================ ==============
+
+At 62% this needs 92,897 um2, which at an aspect of 1.27 is 343.5 by 270.5 um. The
+height is rounded to 270.0 um, a multiple of 2.16 um, the least common multiple of
+the row height (0.27 um) and the M4 track pitch (0.048 um), so that the rows fill
+the core and SRAMs flush with its north and south edges have their pins on
+tracks. The core's lower left corner lies at 2.16 um for the same reason. The width
+follows from the area and is rounded to whole sites (0.054 um). The core is then
+344.034 by 270.000 um (aspect 1.274) inside a die of 348.354 by 274.320 um, and the
+cells fill 62.0% of it.
+
+Three SRAMs stand in each column, 252 um of the 270 um height, with about 9 um
+between them. The six 256x256 columns take 199.5 um of the width. The remaining
+width is shared by the two bands and the three channels in the ratio 22:25, which
+gives bands of about 27 um and channels of about 30 um. The column pairs stand back
+to back, so no short row is left between them.
