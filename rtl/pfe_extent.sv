@@ -32,8 +32,40 @@ module pfe_extent #(
   // The ring is used as two halves of 256 records. Stripes take them in
   // turn, so stripe records start at index 0 or 256 and a map-page read
   // needs no adder in front of the SRAM address.
+  // The fill pointer sees hold one cycle after the count reaches
+  // HOLD_LEVEL, with two commands in flight behind it (its own output
+  // register and the arrival register here), so the queue never holds
+  // more than 7 entries.
   localparam int QUEUE = 8;
   localparam logic [3:0] HOLD_LEVEL = 4'd5;
+
+  // Register the commands on arrival. The fill pointer sits at the far
+  // side of the die, so its wires get a cycle of their own before the
+  // compare and the queue.
+  logic        command_valid;
+  logic        command_close;
+  logic [63:0] command_lba;
+  logic [2:0]  command_page;
+  logic [13:0] command_offset;
+  logic [3:0]  command_pages;
+  logic [15:0] command_stripe;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      command_valid <= 1'b0;
+    end else begin
+      command_valid <= ck_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    command_close <= ck_close;
+    command_lba <= ck_lba;
+    command_page <= ck_page;
+    command_offset <= ck_offset;
+    command_pages <= ck_pages;
+    command_stripe <= ck_stripe;
+  end
 
   // chunk and close
   logic chunk_in;
@@ -44,16 +76,17 @@ module pfe_extent #(
   // open record
   logic        open_valid;
   logic [63:0] open_lba;
-  logic [63:0] open_next;
+  logic [63:0] last_lba;
+  logic        successor;
   logic [15:0] open_count;
   logic [2:0]  open_page;
   logic [13:0] open_offset;
   logic [8:0]  stripe_records;
   logic        open_half;
 
-  assign chunk_in = ck_valid & ~ck_close;
-  assign close_in = ck_valid & ck_close;
-  assign extend = chunk_in & open_valid & (ck_lba == open_next);
+  assign chunk_in = command_valid & ~command_close;
+  assign close_in = command_valid & command_close;
+  assign extend = chunk_in & open_valid & successor;
   assign push = (chunk_in & open_valid & ~extend) | close_in;
 
   always_ff @(posedge clk) begin
@@ -76,17 +109,33 @@ module pfe_extent #(
     end
   end
 
+  // Compare with the last LBA plus one without a carry chain. The bits
+  // that differ must be exactly the carries of adding one: bit 0, and bit
+  // i where bit i-1 differs and the last LBA has a one. The sum wraps at
+  // 2^64 as an adder would.
+  logic [63:0] differ;
+  logic [63:0] carry_match;
+
+  always_comb begin
+    differ = command_lba ^ last_lba;
+    carry_match[0] = differ[0];
+    for (int i = 1; i < 64; i++) begin
+      carry_match[i] = differ[i] == (differ[i - 1] & last_lba[i - 1]);
+    end
+    successor = &carry_match;
+  end
+
   // merge or open
   always_ff @(posedge clk) begin
     if (chunk_in) begin
-      open_next <= ck_lba + 64'd1;
+      last_lba <= command_lba;
       if (extend) begin
         open_count <= open_count + 16'd1;
       end else begin
-        open_lba <= ck_lba;
+        open_lba <= command_lba;
         open_count <= 16'd1;
-        open_page <= ck_page;
-        open_offset <= ck_offset;
+        open_page <= command_page;
+        open_offset <= command_offset;
       end
     end
   end
@@ -111,7 +160,26 @@ module pfe_extent #(
     end
   end
 
-  assign queue_count_next = queue_count + 4'(push) - 4'(pop);
+  // Count and compare with push and pop as selects only, because both
+  // arrive late in the cycle.
+  logic hold_next;
+
+  always_comb begin
+    case ({push, pop})
+      2'b10: begin
+        queue_count_next = queue_count + 4'd1;
+        hold_next = queue_count >= HOLD_LEVEL - 4'd1;
+      end
+      2'b01: begin
+        queue_count_next = queue_count - 4'd1;
+        hold_next = queue_count >= HOLD_LEVEL + 4'd1;
+      end
+      default: begin
+        queue_count_next = queue_count;
+        hold_next = queue_count >= HOLD_LEVEL;
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
@@ -127,7 +195,7 @@ module pfe_extent #(
         queue_read <= queue_read + 3'd1;
       end
       queue_count <= queue_count_next;
-      hold <= queue_count_next >= HOLD_LEVEL;
+      hold <= hold_next;
     end
   end
 
@@ -168,8 +236,8 @@ module pfe_extent #(
           stripe_count[s] <= close_count;
           stripe_rows[s] <= close_count[8:1] + 8'(close_count[0]);
           stripe_pairs[s] <= close_count[8:1];
-          stripe_number[s] <= ck_stripe;
-          stripe_pages[s] <= ck_pages;
+          stripe_number[s] <= command_stripe;
+          stripe_pages[s] <= command_pages;
         end
       end
     end
@@ -202,8 +270,10 @@ module pfe_extent #(
     end
   end
 
+  // Load the write stage whenever it is free, popped or not, so that pop
+  // drives only the queue pointers and write_valid.
   always_ff @(posedge clk) begin
-    if (pop) begin
+    if (!write_valid || write_done) begin
       write_record <= queue_record[queue_read];
       write_end <= queue_end[queue_read];
       write_odd <= queue_index[queue_read][0];

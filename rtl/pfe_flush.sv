@@ -193,20 +193,34 @@ module pfe_flush #(
     end
   end
 
-  // counters
+  // Count with the event pulses as enables, in two 16-bit halves. The
+  // carry into the high half comes from a register that marks the low half
+  // all ones, so no carry runs through all 32 bits in one cycle.
+  logic [3:0]  count_event;
+  logic [31:0] count [4];
+  logic [3:0]  low_full;
+
+  assign count_event = {record, stripe_close, chunk, page_accepted};
+
   always_ff @(posedge clk) begin
-    if (rst || launch) begin
-      cnt_pages <= '0;
-      cnt_chunks <= '0;
-      cnt_stripes <= '0;
-      cnt_records <= '0;
-    end else begin
-      cnt_pages <= cnt_pages + 32'(page_accepted);
-      cnt_chunks <= cnt_chunks + 32'(chunk);
-      cnt_stripes <= cnt_stripes + 32'(stripe_close);
-      cnt_records <= cnt_records + 32'(record);
+    for (int i = 0; i < 4; i++) begin
+      if (rst || launch) begin
+        count[i] <= '0;
+        low_full[i] <= 1'b0;
+      end else if (count_event[i]) begin
+        count[i][15:0] <= count[i][15:0] + 16'd1;
+        low_full[i] <= count[i][15:0] == 16'hFFFE;
+        if (low_full[i]) begin
+          count[i][31:16] <= count[i][31:16] + 16'd1;
+        end
+      end
     end
   end
+
+  assign cnt_pages = count[0];
+  assign cnt_chunks = count[1];
+  assign cnt_stripes = count[2];
+  assign cnt_records = count[3];
 
   // Page ring in egress order. Each page has a fixed position: a stripe of k
   // data pages takes k + 2 positions, D0 to Dk-1, parity and map. A slot is
@@ -377,52 +391,64 @@ module pfe_flush #(
   // parity unit has read them back. The parity SRAMs are taken from the
   // stripe's last parity write until its parity page has been accepted.
   logic [SLOTS-1:0] wait_accept;
+  logic [SLOTS-1:0] wait_accept_next;
   logic [1:0]       wait_read;
+  logic [1:0]       wait_read_next;
+  logic [SLOTS-1:0] slot_free_next;
   logic             parity_pending;
 
+  always_comb begin
+    wait_accept_next = wait_accept;
+    wait_read_next = wait_read;
+    if (page_accepted && accept_kind == KIND_DATA) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (accept_slot == 3'(k)) begin
+          wait_accept_next[k] = 1'b0;
+        end
+      end
+    end
+    if (slots_read) begin
+      wait_read_next = 2'b00;
+    end
+    if (page_take) begin
+      for (int k = 0; k < SLOTS; k++) begin
+        if (page_take_index == 3'(k)) begin
+          wait_accept_next[k] = 1'b1;
+        end
+      end
+      if (page_take_index < 3'd2) begin
+        wait_read_next[page_take_index[0]] = 1'b1;
+      end
+    end
+    slot_free_next = ~wait_accept_next;
+    slot_free_next[1:0] = ~wait_accept_next[1:0] & ~wait_read_next;
+  end
+
+  // The fill pointer reads slot_free across the die in its one-cycle loop,
+  // so slot_free has registers of its own with the same next state, which
+  // the placer can keep near the fill pointer.
   always_ff @(posedge clk) begin
     if (rst || launch) begin
       wait_accept <= '0;
       wait_read <= '0;
+      slot_free <= '1;
       parity_pending <= 1'b0;
       map_release <= 1'b0;
     end else begin
+      wait_accept <= wait_accept_next;
+      wait_read <= wait_read_next;
+      slot_free <= slot_free_next;
       map_release <= 1'b0;
-      if (page_accepted) begin
-        case (accept_kind)
-          KIND_DATA: begin
-            for (int k = 0; k < SLOTS; k++) begin
-              if (accept_slot == 3'(k)) begin
-                wait_accept[k] <= 1'b0;
-              end
-            end
-          end
-          KIND_PARITY: parity_pending <= 1'b0;
-          default: map_release <= 1'b1;
-        endcase
+      if (page_accepted && accept_kind == KIND_PARITY) begin
+        parity_pending <= 1'b0;
       end
-      if (slots_read) begin
-        wait_read <= 2'b00;
+      if (page_accepted && accept_kind != KIND_DATA && accept_kind != KIND_PARITY) begin
+        map_release <= 1'b1;
       end
       if (parity_done) begin
         parity_pending <= 1'b1;
       end
-      if (page_take) begin
-        for (int k = 0; k < SLOTS; k++) begin
-          if (page_take_index == 3'(k)) begin
-            wait_accept[k] <= 1'b1;
-          end
-        end
-        if (page_take_index < 3'd2) begin
-          wait_read[page_take_index[0]] <= 1'b1;
-        end
-      end
     end
-  end
-
-  always_comb begin
-    slot_free = ~wait_accept;
-    slot_free[1:0] = ~wait_accept[1:0] & ~wait_read;
   end
 
   assign parity_free = ~parity_pending & ~parity_done;

@@ -39,6 +39,7 @@ module pfe_parity #(
   localparam int ACCS = 3;
   localparam logic [2:0] TAG_TRAILER = 3'd3;
   localparam logic [2:0] TAG_PASS = 3'd4;
+  localparam logic [7:0] HOLD_PAIR = 8'd252;
 
   // Map pairs to accumulators
   // A page has 255 data pairs, a multiple of three, so the pair number alone gives
@@ -47,7 +48,7 @@ module pfe_parity #(
     return 2'(pair % 8'd3);
   endfunction
 
-  // Beat decode
+  // Beat decode at stage A
   logic        beat;
   logic [31:0] upper;
   logic [31:0] hi_lanes;
@@ -61,7 +62,32 @@ module pfe_parity #(
   logic [1:0]  lo_index;
   logic        row_done;
   logic        end_done;
-  logic        close_event;
+  logic [ACCS-1:0] to_hi;
+  logic [ACCS-1:0] to_lo;
+  logic [ACCS-1:0] pair_end;
+  logic [ACCS-1:0] odd_end;
+  logic [63:0]  lanes [ACCS];
+
+  // Input stage
+  logic [255:0] in_data;
+  logic [63:0]  in_lanes [ACCS];
+  logic [ACCS-1:0] in_to_hi;
+  logic [ACCS-1:0] in_to_lo;
+  logic [2:0]   in_target_page [ACCS];
+  logic [7:0]   in_target_pair [ACCS];
+  logic [ACCS-1:0] in_pair_end;
+  logic         in_end_done;
+  logic         in_trailer_arm;
+  logic         in_settle_start;
+  logic [2:0]   in_page;
+  logic [13:0]  in_offset;
+  logic         in_start_event;
+  logic         in_wrap_cont;
+  logic         in_row0_cont;
+  logic         in_pad_event;
+  logic         in_close_long;
+  logic         in_close_short;
+  logic         in_close_both;
 
   // Accumulators and their jobs
   logic [511:0] acc [ACCS];
@@ -72,6 +98,8 @@ module pfe_parity #(
   logic [ACCS-1:0] complete;
   logic [ACCS-1:0] sched;
   logic [ACCS-1:0] merged;
+  logic [ACCS-1:0] form;
+  logic         form_last;
 
   logic [511:0] acc_next [ACCS];
   logic [ACCS-1:0] busy_next;
@@ -81,20 +109,19 @@ module pfe_parity #(
   logic [ACCS-1:0] complete_next;
   logic [ACCS-1:0] sched_next;
   logic [ACCS-1:0] merged_next;
+  logic [ACCS-1:0] form_next;
+  logic         form_last_next;
 
-  logic [ACCS-1:0] to_hi;
-  logic [ACCS-1:0] to_lo;
   logic [ACCS-1:0] to_any;
   logic [ACCS-1:0] own;
   logic [ACCS-1:0] fresh_bytes;
-  logic [2:0]   target_page [ACCS];
-  logic [7:0]   target_pair [ACCS];
   logic [511:0] bytes [ACCS];
-  logic [ACCS-1:0] pair_end;
-  logic [ACCS-1:0] cap_here;
-  logic [ACCS-1:0] form;
+  logic [ACCS-1:0] keep;
+  logic [ACCS-1:0] final_bytes;
   logic [ACCS-1:0] avail;
   logic [ACCS-1:0] fresh;
+  logic [ACCS-1:0] cap_soon;
+  logic [ACCS-1:0] form_check;
   logic         form_trailer;
   logic         form_pass;
   logic         form_any;
@@ -144,7 +171,10 @@ module pfe_parity #(
 
   // Returned read data
   logic         cap_valid;
-  logic [2:0]   cap_tag;
+  logic [2:0]   back_tag;
+  logic [ACCS-1:0] cap_acc;
+  logic         cap_trailer;
+  logic         cap_pass;
   logic [7:0]   cap_addr;
   logic [511:0] cap;
 
@@ -154,20 +184,16 @@ module pfe_parity #(
   logic [511:0] wr_data;
   logic [511:0] wr_data_next;
   logic [7:0]   wr_addr_next;
+  logic         cap_used;
 
   // Trailer pair job
   logic         trailer_armed;
   logic [2:0]   trailer_page;
-  logic         trailer_arm;
   logic [767:0] trailer_rows;
 
   // Trailer freeze and next page events
   logic         frozen;
   logic         release_trailer;
-  logic         start_event;
-  logic         wrap_cont;
-  logic         row0_cont;
-  logic         pad_event;
   logic         next_cont;
   logic         next_entry;
   logic         next_end;
@@ -184,7 +210,6 @@ module pfe_parity #(
 
   // Stripe control
   logic [1:0]   settle;
-  logic         settle_start;
   logic         settle_ok;
   logic         close_wait;
   logic         pass_active;
@@ -201,9 +226,8 @@ module pfe_parity #(
   logic [255:0] rdata_even;
   logic [255:0] rdata_odd;
 
-  // Decode the beat
+  // Decode the beat at stage A
   assign beat = fbA_valid & ~fbA_close;
-  assign close_event = fbA_valid & fbA_close;
   assign page_after = (fbA_page == LAST_PAGE) ? 3'd0 : fbA_page + 3'd1;
 
   always_comb begin
@@ -222,42 +246,87 @@ module pfe_parity #(
   assign row_done = beat & fbA_mask[31];
   assign end_done = row_done & (fbA_row == LAST_ROW);
 
-  // Route bytes to the accumulators
+  // Route lanes to the accumulators
+  // Lanes 31:0 of an entry go to the even row of the pair, lanes 63:32 to the odd row.
   always_comb begin
     for (int k = 0; k < ACCS; k++) begin
       to_hi[k] = hi_job & (hi_index == 2'(k));
       to_lo[k] = lo_job & (lo_index == 2'(k));
-      to_any[k] = to_hi[k] | to_lo[k];
-      target_page[k] = to_hi[k] ? fbA_page : lo_page;
-      target_pair[k] = to_hi[k] ? fbA_row[8:1] : lo_row[8:1];
-      own[k] = to_any[k] & busy[k] & (job_page[k] == target_page[k]) & (job_pair[k] == target_pair[k]);
-      fresh_bytes[k] = to_any[k] & ~own[k];
-      for (int lane = 0; lane < 32; lane++) begin
-        bytes[k][8*lane +: 8] = ((to_hi[k] & ~fbA_row[0] & hi_lanes[lane]) | (to_lo[k] & ~lo_row[0] & lo_lanes[lane]))
-                              ? fbA_data[8*lane +: 8] : 8'd0;
-        bytes[k][256 + 8*lane +: 8] = ((to_hi[k] & fbA_row[0] & hi_lanes[lane]) | (to_lo[k] & lo_row[0] & lo_lanes[lane]))
-                                    ? fbA_data[8*lane +: 8] : 8'd0;
-      end
       pair_end[k] = to_hi[k] & row_done & (fbA_row[0] | (fbA_row == LAST_ROW));
-      cap_here[k] = cap_valid & (cap_tag == 3'(k));
-      form[k] = busy[k] & (complete[k] | (own[k] & pair_end[k] & fbA_row[0])) & (merged[k] | cap_here[k]);
+      odd_end[k] = to_hi[k] & row_done & fbA_row[0];
+      lanes[k][31:0] = ((to_hi[k] & ~fbA_row[0]) ? hi_lanes : 32'd0) | ((to_lo[k] & ~lo_row[0]) ? lo_lanes : 32'd0);
+      lanes[k][63:32] = ((to_hi[k] & fbA_row[0]) ? hi_lanes : 32'd0) | ((to_lo[k] & lo_row[0]) ? lo_lanes : 32'd0);
+    end
+  end
+
+  // Register the decoded beat
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_to_hi <= '0;
+      in_to_lo <= '0;
+      in_pair_end <= '0;
+      in_end_done <= 1'b0;
+      in_trailer_arm <= 1'b0;
+      in_settle_start <= 1'b0;
+      in_start_event <= 1'b0;
+      in_wrap_cont <= 1'b0;
+      in_row0_cont <= 1'b0;
+      in_pad_event <= 1'b0;
+      in_close_long <= 1'b0;
+      in_close_short <= 1'b0;
+    end else begin
+      in_to_hi <= to_hi;
+      in_to_lo <= to_lo;
+      in_pair_end <= pair_end;
+      in_end_done <= end_done;
+      in_trailer_arm <= end_done & (fbA_page >= 3'd2);
+      in_settle_start <= end_done & (fbA_page < 3'd2);
+      in_start_event <= beat & fbA_cstart & |fbA_mask;
+      in_wrap_cont <= beat & fbA_wrap & |lo_lanes;
+      in_row0_cont <= beat & (fbA_row == 9'd0) & (fbA_split == 5'd0) & fbA_mask[0] & ~fbA_cstart & ~fbA_pad;
+      in_pad_event <= beat & fbA_pad & |fbA_mask;
+      in_close_long <= fbA_valid & fbA_close & (fbA_pages >= 4'd3);
+      in_close_short <= fbA_valid & fbA_close & (fbA_pages == 4'd1 || fbA_pages == 4'd2);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data <= fbA_data;
+    in_page <= fbA_page;
+    in_offset <= {fbA_row, fbA_split};
+    in_close_both <= (fbA_pages == 4'd2);
+    for (int k = 0; k < ACCS; k++) begin
+      in_lanes[k] <= lanes[k];
+      in_target_page[k] <= to_hi[k] ? fbA_page : lo_page;
+      in_target_pair[k] <= to_hi[k] ? fbA_row[8:1] : lo_row[8:1];
+    end
+  end
+
+  // Match bytes to the accumulator jobs
+  always_comb begin
+    for (int k = 0; k < ACCS; k++) begin
+      to_any[k] = in_to_hi[k] | in_to_lo[k];
+      own[k] = to_any[k] & busy[k] & (job_page[k] == in_target_page[k]) & (job_pair[k] == in_target_pair[k]);
+      fresh_bytes[k] = to_any[k] & ~own[k];
+      for (int lane = 0; lane < 64; lane++)
+        bytes[k][8*lane +: 8] = in_lanes[k][lane] ? in_data[8*(lane % 32) +: 8] : 8'd0;
       avail[k] = ~busy[k] | form[k];
     end
   end
 
-  assign form_trailer = cap_valid & (cap_tag == TAG_TRAILER);
-  assign form_pass = cap_valid & (cap_tag == TAG_PASS);
+  assign form_trailer = cap_trailer;
+  assign form_pass = cap_pass;
   assign form_any = |form | form_trailer | form_pass;
 
   // Pick the next job to assign
   assign new_any = |fresh_bytes;
   always_comb begin
-    new_page = target_page[0];
-    new_pair = target_pair[0];
+    new_page = in_target_page[0];
+    new_pair = in_target_pair[0];
     for (int k = 1; k < ACCS; k++) begin
       if (fresh_bytes[k]) begin
-        new_page = target_page[k];
-        new_pair = target_pair[k];
+        new_page = in_target_page[k];
+        new_pair = in_target_pair[k];
       end
     end
   end
@@ -285,7 +354,6 @@ module pfe_parity #(
 
   // Choose the next read in job order
   assign read_trailer = (read_pair == TRAILER_PAIR);
-  assign read_index = pair_slot(read_pair);
   assign read_slot = (read_page == 3'd2);
   assign read_tag = read_trailer ? TAG_TRAILER : {1'b0, read_index};
   assign read_ready = read_valid & (read_trailer
@@ -299,28 +367,48 @@ module pfe_parity #(
   assign pass_issue = pass_active & ~pass_addr[8] & parity_free & settle_ok & channel_free;
 
   // Next state of the accumulators
+  // A free accumulator holds zero, so the datapath needs no assignment decode: an accumulator
+  // that is written out in this cycle restarts from the bytes of its next job, if any.
   always_comb begin
     for (int k = 0; k < ACCS; k++) begin
+      keep[k] = busy[k] & ~form[k];
+      final_bytes[k] = form[k] & ~complete[k];
+      acc_next[k] = (keep[k] ? acc[k] : 512'd0) ^ (final_bytes[k] ? 512'd0 : bytes[k])
+                  ^ ((cap_acc[k] & ~form[k]) ? cap : 512'd0);
       if (fresh[k]) begin
-        acc_next[k] = fresh_bytes[k] ? bytes[k] : 512'd0;
         busy_next[k] = 1'b1;
         job_page_next[k] = next_page;
         job_pair_next[k] = next_pair;
         started_next[k] = fresh_bytes[k];
-        complete_next[k] = fresh_bytes[k] & pair_end[k];
+        complete_next[k] = fresh_bytes[k] & in_pair_end[k];
         sched_next[k] = 1'b0;
         merged_next[k] = 1'b0;
       end else begin
-        acc_next[k] = acc[k] ^ bytes[k] ^ (cap_here[k] ? cap : 512'd0);
         busy_next[k] = busy[k] & ~form[k];
         job_page_next[k] = job_page[k];
         job_pair_next[k] = job_pair[k];
         started_next[k] = started[k] | to_any[k];
-        complete_next[k] = complete[k] | pair_end[k];
+        complete_next[k] = complete[k] | in_pair_end[k];
         sched_next[k] = sched[k] | (issue_parity & (read_tag == 3'(k)))
                       | (slot_grant & (slot_tag == 3'(k)));
-        merged_next[k] = merged[k] | cap_here[k];
+        merged_next[k] = merged[k] | cap_acc[k];
       end
+    end
+  end
+
+  // Decide the writes a cycle ahead
+  // A pair is written out once its bytes and its read data are all in. The decision is taken from
+  // the beat at stage A and the read coming back, and registered, so that it reaches the 512-bit
+  // write register and the accumulators from a flip-flop.
+  always_comb begin
+    form_last_next = 1'b0;
+    for (int k = 0; k < ACCS; k++) begin
+      cap_soon[k] = (parity_back & (parity_back_tag == 3'(k))) | (slot_back & (slot_back_tag == 3'(k)));
+      form_next[k] = busy[k] & ~form[k] & (complete[k] | in_pair_end[k] | odd_end[k])
+                   & (merged[k] | cap_acc[k] | cap_soon[k]);
+      if (form_next[k] && job_pair[k] == LAST_PAIR)
+        form_last_next = 1'b1;
+      form_check[k] = busy[k] & (complete[k] | (own[k] & in_pair_end[k] & ~in_end_done)) & (merged[k] | cap_acc[k]);
     end
   end
 
@@ -339,12 +427,16 @@ module pfe_parity #(
       complete <= '0;
       sched <= '0;
       merged <= '0;
+      form <= '0;
+      form_last <= 1'b0;
     end else begin
       busy <= busy_next;
       started <= started_next;
       complete <= complete_next;
       sched <= sched_next;
       merged <= merged_next;
+      form <= form_next;
+      form_last <= form_last_next;
     end
   end
 
@@ -368,25 +460,31 @@ module pfe_parity #(
   end
 
   // Advance the read pointer
+  // The accumulator of the read pair counts along with it (pair mod 3), and the trailer pair
+  // is read with the tag TAG_TRAILER, so its count does not matter.
   always_ff @(posedge clk) begin
     if (rst || finish) begin
       read_valid <= 1'b0;
       read_page <= 3'd0;
       read_pair <= 8'd0;
+      read_index <= 2'd0;
     end else if (issue_parity || issue_slot) begin
       if (read_trailer) begin
         read_valid <= (read_page != LAST_PAGE);
         read_page <= read_page + 3'd1;
         read_pair <= 8'd0;
+        read_index <= 2'd0;
       end else if (read_pair == LAST_PAIR) begin
         read_pair <= TRAILER_PAIR;
       end else begin
         read_pair <= read_pair + 8'd1;
+        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
       end
     end else if (!read_valid && (|fresh) && next_pair == 8'd0) begin
       read_valid <= 1'b1;
       read_page <= next_page;
       read_pair <= 8'd0;
+      read_index <= 2'd0;
     end
   end
 
@@ -401,11 +499,10 @@ module pfe_parity #(
     end
   end
 
+  // The address follows the read pointer in every cycle and is used only with read_pins.
   always_ff @(posedge clk) begin
-    if (issue_parity) begin
-      read_addr <= read_pair;
-      read_pins_tag <= read_tag;
-    end
+    read_addr <= read_pair;
+    read_pins_tag <= read_tag;
     parity_back_addr <= read_addr;
     parity_back_tag <= read_pins_tag;
   end
@@ -420,15 +517,19 @@ module pfe_parity #(
       slot_req <= 1'b0;
   end
 
+  // Load the request fields whenever the channel is free, from the pass or the read pointer.
+  // They matter only while slot_req is high, and only the pass can issue while it is active.
   always_ff @(posedge clk) begin
-    if (issue_slot) begin
-      slot_addr <= read_pair;
-      slot_both <= 1'b1;
-      slot_tag <= read_tag;
-    end else if (pass_issue) begin
-      slot_addr <= pass_addr[7:0];
-      slot_both <= pass_both;
-      slot_tag <= TAG_PASS;
+    if (channel_free) begin
+      if (pass_active) begin
+        slot_addr <= pass_addr[7:0];
+        slot_both <= pass_both;
+        slot_tag <= TAG_PASS;
+      end else begin
+        slot_addr <= read_pair;
+        slot_both <= 1'b1;
+        slot_tag <= read_tag;
+      end
     end
   end
 
@@ -451,39 +552,46 @@ module pfe_parity #(
 
   // Capture returned data
   // Both slots return in one cycle, so their data is XORed ahead of the register.
+  assign back_tag = parity_back ? parity_back_tag : slot_back_tag;
+
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       cap_valid <= 1'b0;
-    else
+      cap_acc <= '0;
+      cap_trailer <= 1'b0;
+      cap_pass <= 1'b0;
+    end else begin
       cap_valid <= parity_back | slot_back;
+      cap_acc <= cap_soon;
+      cap_trailer <= (parity_back | slot_back) & (back_tag == TAG_TRAILER);
+      cap_pass <= (parity_back | slot_back) & (back_tag == TAG_PASS);
+    end
   end
 
   always_ff @(posedge clk) begin
     if (parity_back) begin
       cap <= rd_data;
-      cap_tag <= parity_back_tag;
       cap_addr <= parity_back_addr;
     end else if (slot_back) begin
       cap <= slot0_data ^ (slot_back_both ? slot1_data : 512'd0);
-      cap_tag <= slot_back_tag;
       cap_addr <= slot_back_addr;
     end
   end
 
   // Form the write pair
+  assign cap_used = form_trailer | form_pass | |(form & cap_acc);
+
   always_comb begin
-    if (form_trailer) begin
-      wr_data_next = cap ^ trailer_rows[767:256];
-      wr_addr_next = TRAILER_PAIR;
-    end else begin
-      wr_data_next = cap;
-      wr_addr_next = cap_addr;
-    end
+    wr_data_next = cap_used ? cap : 512'd0;
+    if (form_trailer)
+      wr_data_next = wr_data_next ^ trailer_rows[767:256];
+    if (form_last)
+      wr_data_next = wr_data_next ^ {trailer_rows[255:0], 256'd0};
+    wr_addr_next = form_trailer ? TRAILER_PAIR : (form_pass ? cap_addr : 8'd0);
     for (int k = 0; k < ACCS; k++) begin
       if (form[k]) begin
-        wr_data_next = acc[k] ^ (fresh_bytes[k] ? 512'd0 : bytes[k]) ^ (cap_here[k] ? cap : 512'd0)
-                     ^ ((job_pair[k] == LAST_PAIR) ? {trailer_rows[255:0], 256'd0} : 512'd0);
-        wr_addr_next = job_pair[k];
+        wr_data_next = wr_data_next ^ acc[k] ^ (final_bytes[k] ? bytes[k] : 512'd0);
+        wr_addr_next = wr_addr_next | job_pair[k];
       end
     end
   end
@@ -503,20 +611,18 @@ module pfe_parity #(
   end
 
   // Arm the trailer pair after row 508
-  assign trailer_arm = end_done & (fbA_page >= 3'd2);
-
   always_ff @(posedge clk) begin
     if (rst)
       trailer_armed <= 1'b0;
-    else if (trailer_arm)
+    else if (in_trailer_arm)
       trailer_armed <= 1'b1;
     else if (form_trailer)
       trailer_armed <= 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (trailer_arm)
-      trailer_page <= fbA_page;
+    if (in_trailer_arm)
+      trailer_page <= in_page;
   end
 
   // Freeze the trailer for its pairs
@@ -527,26 +633,21 @@ module pfe_parity #(
   always_ff @(posedge clk) begin
     if (rst)
       frozen <= 1'b0;
-    else if (end_done)
+    else if (in_end_done)
       frozen <= 1'b1;
     else if (release_trailer)
       frozen <= 1'b0;
   end
 
-  assign start_event = beat & fbA_cstart & |fbA_mask;
-  assign wrap_cont = beat & fbA_wrap & |lo_lanes;
-  assign row0_cont = beat & (fbA_row == 9'd0) & (fbA_split == 5'd0) & fbA_mask[0] & ~fbA_cstart & ~fbA_pad;
-  assign pad_event = beat & fbA_pad & |fbA_mask;
-
-  assign next_cont = wrap_cont | (frozen & row0_cont);
-  assign next_entry = frozen & start_event;
-  assign next_end = frozen & pad_event;
+  assign next_cont = in_wrap_cont | (frozen & in_row0_cont);
+  assign next_entry = frozen & in_start_event;
+  assign next_end = frozen & in_pad_event;
 
   assign pend_cont = side_cont | next_cont;
   assign pend_entry_valid = side_entry_valid | next_entry;
-  assign pend_entry = side_entry_valid ? side_entry : {fbA_row, fbA_split};
+  assign pend_entry = side_entry_valid ? side_entry : in_offset;
   assign pend_end_valid = side_end_valid | next_end;
-  assign pend_end = side_end_valid ? side_end : {fbA_row, fbA_split};
+  assign pend_end = side_end_valid ? side_end : in_offset;
 
   always_ff @(posedge clk) begin
     if (rst || release_trailer) begin
@@ -568,11 +669,11 @@ module pfe_parity #(
   pfe_trailer u_trailer (
     .clk              (clk),
     .rst              (rst),
-    .add_valid        (~frozen & (start_event | row0_cont)),
-    .add_cont         (row0_cont),
-    .add_offset       ({fbA_row, fbA_split}),
-    .end_valid        (~frozen & pad_event),
-    .end_offset       ({fbA_row, fbA_split}),
+    .add_valid        (~frozen & (in_start_event | in_row0_cont)),
+    .add_cont         (in_row0_cont),
+    .add_offset       (in_offset),
+    .end_valid        (~frozen & in_pad_event),
+    .end_offset       (in_offset),
     .load             (release_trailer),
     .load_cont        (pend_cont),
     .load_entry_valid (pend_entry_valid),
@@ -584,13 +685,12 @@ module pfe_parity #(
   );
 
   // Wait for slots 0 and 1 to write their trailers
-  assign settle_start = end_done & (fbA_page < 3'd2);
-  assign settle_ok = ~settle_start & (settle == 2'd0);
+  assign settle_ok = ~in_settle_start & (settle == 2'd0);
 
   always_ff @(posedge clk) begin
     if (rst)
       settle <= 2'd0;
-    else if (settle_start)
+    else if (in_settle_start)
       settle <= 2'd3;
     else if (settle != 2'd0)
       settle <= settle - 2'd1;
@@ -607,14 +707,14 @@ module pfe_parity #(
       pass_both <= 1'b0;
       pass_addr <= 9'd0;
     end else begin
-      if (close_event && fbA_pages >= 4'd3)
+      if (in_close_long)
         close_wait <= 1'b1;
       else if (finish)
         close_wait <= 1'b0;
 
-      if (close_event && (fbA_pages == 4'd1 || fbA_pages == 4'd2)) begin
+      if (in_close_short) begin
         pass_active <= 1'b1;
-        pass_both <= (fbA_pages == 4'd2);
+        pass_both <= in_close_both;
         pass_addr <= 9'd0;
       end else if (finish) begin
         pass_active <= 1'b0;
@@ -635,12 +735,15 @@ module pfe_parity #(
   end
 
   // Raise hold for unread pairs
-  // Three beats are already under way when hold rises, so it rises while a complete pair, or an
-  // open pair near the page end, has no read under way.
+  // Four beats are already under way when hold rises, the one in the input stage and three
+  // behind it. So hold rises while a pair that is complete, or completes with the beat at
+  // stage A, has no read under way, or while an open pair near the page end has none.
   always_comb begin
-    hold_next = pass_active | side_entry_valid | (close_event & (fbA_pages < 4'd3));
+    hold_next = pass_active | side_entry_valid | in_close_short
+              | (fbA_valid & fbA_close & (fbA_pages < 4'd3));
     for (int k = 0; k < ACCS; k++) begin
-      if (busy_next[k] && !sched_next[k] && (complete_next[k] || (started_next[k] && job_pair_next[k] >= 8'd252)))
+      if (busy_next[k] && !sched_next[k]
+          && (complete_next[k] || pair_end[k] || (started_next[k] && job_pair_next[k] >= HOLD_PAIR)))
         hold_next = 1'b1;
     end
   end
@@ -691,14 +794,22 @@ module pfe_parity #(
   always_ff @(posedge clk) begin
     if (!rst) begin
       assert ($onehot0({form, form_trailer, form_pass}));
+      assert (form == form_check);
       assert (!(parity_back && slot_back));
       assert (!(issue_slot && pass_issue));
-      assert (!(trailer_arm && trailer_armed && !form_trailer));
-      assert (!(end_done && frozen && !release_trailer));
+      assert (!(in_trailer_arm && trailer_armed && !form_trailer));
+      assert (!(in_end_done && frozen && !release_trailer));
       assert (!(side_entry_valid && next_entry));
       assert (!((|fresh_bytes) && !(|(fresh & fresh_bytes))));
       assert (!((|fresh_bytes) && (next_page != new_page || next_pair != new_pair)));
       assert (!(pass_active && (|busy)));
+      assert (!(pass_active && issue_slot));
+      assert (read_index == pair_slot(read_pair) || read_trailer);
+      for (int k = 0; k < ACCS; k++) begin
+        assert (busy[k] || acc[k] == 512'd0);
+        assert (!(final_bytes[k] && fresh_bytes[k]));
+        assert (!(form[k] && complete[k] && own[k]));
+      end
     end
   end
 

@@ -33,9 +33,9 @@ module pfe_slot #(
   logic         clock_enable;
   logic [31:0]  upper;
   logic         beat;
+  logic         for_slot;
   logic         own;
   logic         wrap_in;
-  logic         take;
   logic         row_done;
   logic         page_end;
   logic [255:0] part;
@@ -56,7 +56,7 @@ module pfe_slot #(
   logic [255:0] rdata_odd;
 
   // Gate the slot clock
-  assign clock_enable = rst | take | wr_valid | (step != 2'd0) | page_done;
+  assign clock_enable = rst | for_slot | wr_valid | (step != 2'd0) | page_done;
 
   pfe_clock_gate u_cg (
     .clk     (clk),
@@ -72,11 +72,14 @@ module pfe_slot #(
   end
 
   // Close markers carry no bytes
+  // The clock gate, the lane enables and the row write test one mask bit or none instead of
+  // the whole mask, which keeps a 32-input OR off their paths. A close marker may run the
+  // slot clock for one idle cycle.
   assign beat = fb_valid & |fb_mask;
+  assign for_slot = fb_valid & ((fb_page == PAGE) | (fb_wrap & (fb_page == PREVIOUS)));
   assign own = beat & (fb_page == PAGE);
   assign wrap_in = beat & fb_wrap & (fb_page == PREVIOUS);
-  assign take = own | wrap_in;
-  assign row_done = own & fb_mask[31];
+  assign row_done = fb_valid & (fb_page == PAGE) & fb_mask[31];
   assign page_end = row_done & (fb_row == LAST_ROW);
 
   // Merge bytes into the partial row
@@ -87,7 +90,7 @@ module pfe_slot #(
 
   always_ff @(posedge gclk) begin
     for (int lane = 0; lane < 32; lane++) begin
-      if (take && fb_mask[lane])
+      if (for_slot && fb_mask[lane])
         part[8*lane +: 8] <= fb_data[8*lane +: 8];
     end
   end
@@ -118,15 +121,17 @@ module pfe_slot #(
       wr_valid <= row_done | (step != 2'd0);
   end
 
+  // Load the row registers in every cycle, selected by the trailer step alone. They are read
+  // only with wr_valid, and a row write never meets a trailer step.
   always_ff @(posedge gclk) begin
-    if (row_done) begin
-      wr_data <= row_data;
-      wr_addr <= fb_row[8:1];
-      wr_odd <= fb_row[0];
-    end else if (step != 2'd0) begin
+    if (step != 2'd0) begin
       wr_data <= trailer_row;
       wr_addr <= (step == 2'd1) ? 8'd254 : 8'd255;
       wr_odd <= (step != 2'd2);
+    end else begin
+      wr_data <= row_data;
+      wr_addr <= fb_row[8:1];
+      wr_odd <= fb_row[0];
     end
   end
 

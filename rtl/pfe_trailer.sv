@@ -25,12 +25,7 @@ module pfe_trailer (
   logic        cont;
   logic        end_set;
   logic [13:0] data_end;
-  logic [13:0] add_word;
-  logic [13:0] load_first;
   logic [15:0] word [48];
-
-  assign add_word = add_cont ? 14'd0 : add_offset;
-  assign load_first = load_cont ? 14'd0 : load_entry;
 
   // Count entries
   always_ff @(posedge clk) begin
@@ -47,14 +42,15 @@ module pfe_trailer (
   end
 
   // Store offsets
+  // The first free entry takes the offset in every cycle, whether or not an entry is added,
+  // so that the enables come from the count alone. A continuation is entry 0 and is shown
+  // as 0x8000 whatever offset it holds.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (load && e == 0)
-        offset[e] <= load_first;
-      else if (load && e == 1)
+      if (load && e <= 1)
         offset[e] <= load_entry;
-      else if (!load && add_valid && count == 6'(e))
-        offset[e] <= add_word;
+      else if (!load && count == 6'(e))
+        offset[e] <= add_offset;
     end
   end
 
@@ -78,8 +74,10 @@ module pfe_trailer (
   // Format rows 509 to 511
   always_comb begin
     for (int w = 0; w < ENTRIES; w++) begin
-      if (6'(w) < count)
-        word[w] = {(w == 0) && cont, 1'b0, offset[w]};
+      if ((w == 0) && cont)
+        word[w] = 16'h8000;
+      else if (6'(w) < count)
+        word[w] = {2'b00, offset[w]};
       else
         word[w] = 16'hFFFF;
     end
