@@ -53,6 +53,25 @@ proc port_registers {term} {
     return $found
 }
 
+# Registers that a port reaches through a gate, held in the run of that port
+# The first pass-through stage of the side band has a reset gate in front, and
+# in_ready is gated by the core reset, whose synchronizer would otherwise be
+# placed far from the west pins.
+set gated_registers {
+    rr_in_side* u_passthru.stage1_side*
+    in_ready    u_rst_core.*
+}
+
+proc registers_by_name {block pattern} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [string map {\\ ""} [$inst getName]]] && [[$inst getMaster] isSequential]} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
 # Pin centres by edge
 # The south edge holds clocks, resets and scan, and pfail_req is asynchronous.
 # Their first registers are synchronizers or scan flops, which keep to their
@@ -96,6 +115,11 @@ dict for {edge placed} $pins {
         set registers {}
         foreach pin $run {
             lappend registers {*}[port_registers [lindex $pin 1]]
+        }
+        foreach {port pattern} $gated_registers {
+            if {[lsearch -glob [lmap pin $run {[lindex $pin 1] getName}] $port] >= 0} {
+                lappend registers {*}[registers_by_name $block $pattern]
+            }
         }
         set registers [lsort -unique $registers]
         if {![llength $registers]} {

@@ -9,3 +9,5 @@ place-05,second RTL,placed and repaired,112828,-113.0,180.6,-102.1,-40890,,0.099
 place-06,second RTL,placed and repaired,,-19.7,166.8,-74.9,-13893,,0.096,,58959,63,place-06.rst
 synth-03,third RTL (egress and parity changes),synthesis,93126,,,,,,,,54901,,place-07.rst
 place-07,third RTL (egress and parity changes),placed and repaired,112249,15.9,213.9,23.9,0,,0.096,,59117,64,place-07.rst
+synth-04,RTL timing fixes (b1090b0 plus parity/egress/extent/flush),synthesis,89320,,,,,,,,54658,,place-08.rst
+place-08,RTL timing fixes,placed and repaired,106273,33.7,115.5,39.7,0,,,,58586,63,place-08.rst
