@@ -31,6 +31,7 @@ module pfe_tb;
   localparam int EG_ALWAYS = 0;
   localparam int EG_RANDOM = 1;
   localparam int EG_HOLD = 2;
+  localparam int EG_PATTERN = 3;
 
   // ports
   logic         clk_core = 0;
@@ -186,6 +187,9 @@ module pfe_tb;
   bit      abort_seen = 0;
   int      eg_mode = EG_ALWAYS;
   int      eg_percent = 60;
+  bit [15:0] eg_pattern = '1;
+  int      eg_pattern_length = 1;
+  int      eg_pattern_step = 0;
   bit      eg_hold_last = 0;
   bit      quiet_pages = 0;
   int      idle_cycles = 0;
@@ -876,6 +880,34 @@ module pfe_tb;
       intake_gap_percent = 0;
       run_held_map(1, 2 * DATA_BYTES + 5000);
       run_held_map(2, DATA_BYTES + 3000);
+
+      // fixed ready patterns against every lane of every slot
+      run_lane_sweep(16'b01, 2);
+      run_lane_sweep(16'b011, 3);
+      run_lane_sweep(16'b001, 3);
+      run_lane_sweep(16'b0111_0011_0001_0110, 16);
+    endtask
+
+    // Send 513-byte chunks, which move the chunk start by one lane each, so that in every slot a
+    // beat begins at every lane. The stream ends after lane 30 of a row in the second-last slot,
+    // so the pad starts at lane 31.
+    static task run_lane_sweep(bit [15:0] pattern, int length);
+      pfe_frame frames [$];
+      longint total = longint'(slots - 2) * DATA_BYTES + 32 * random_range(0, DATA_BYTES / 32 - 1) + 31;
+      longint bytes = 0;
+      while (total - bytes >= 513 + 512) begin
+        frames.push_back(make_chunk(pick_lba(50), 513));
+        bytes += 513;
+      end
+      frames.push_back(make_chunk(pick_lba(50), int'(total - bytes)));
+      frames.push_back(make_end());
+      $display("lane sweep: %0d bytes, egress ready pattern %b of %0d cycles", total, pattern, length);
+      eg_pattern = pattern;
+      eg_pattern_length = length;
+      eg_pattern_step = 0;
+      eg_mode = EG_PATTERN;
+      run_flush(frames, 0, 300000);
+      eg_mode = EG_ALWAYS;
     endtask
 
     // Hold the map page of the last full stripe until the end of stream has closed the stripe
@@ -1793,6 +1825,10 @@ module pfe_tb;
     case (eg_mode)
       EG_RANDOM: ready = pfe_bench::chance(eg_percent);
       EG_HOLD:   ready = 0;
+      EG_PATTERN: begin
+        ready = eg_pattern[eg_pattern_step];
+        eg_pattern_step = (eg_pattern_step + 1) % eg_pattern_length;
+      end
       default:   ready = 1;
     endcase
     if (eg_hold_last && expected.size() == 1 && received_rows == 511)
