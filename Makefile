@@ -3,6 +3,10 @@
 #   make synth       netlist in build/synth/
 #   make floorplan   macros, pins, taps and power grid, build/floorplan.{odb,def}
 #   make place       placed and repaired design, build/place.{odb,def,rpt}
+#   make cts         clock trees with the skew schedule, repaired at both
+#                    corners, build/cts.{odb,def,rpt}
+#   make route       routed design with fill cells, build/route.{odb,def,rpt}
+#   make final       extracted timing and the layout, build/final.{odb,def,gds,v,rpt}
 #   make test        the function checks, the flow through placement and the
 #                    checks of the placed design, as CI runs them
 #
@@ -30,6 +34,10 @@ FLOW_CONFIG := flow/config.mk
 FLOORPLAN_SCRIPTS := flow/config.mk flow/columns.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/dont_use.tcl flow/synchronizers.tcl \
                      flow/post_floorplan.tcl $(wildcard flow/scan/swap.tcl)
 PLACE_SCRIPTS := flow/place.mk flow/post_global_place.tcl flow/synchronizers.tcl flow/report_place.tcl $(wildcard flow/scan/stitch.tcl)
+CTS_SCRIPTS := flow/cts.mk flow/skew_schedule.tcl flow/clock_arrival.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_mode.tcl
+ROUTE_SCRIPTS := flow/route.mk flow/pre_global_route.tcl flow/shift_mode.tcl
+FINAL_SCRIPTS := flow/final.mk flow/pre_final_report.tcl
+REPORT_SCRIPTS := flow/report_timing.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_SHIFT)
 
 # Cells that neither synthesis nor the flow may use
 # DFFHQx4 has no scan twin, so flops map to DFFHQN, which the scan swap
@@ -48,6 +56,9 @@ SYNTH_LIBS := $(foreach vt,L R SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.
                 $(LIB_DIR)/asap7sc7p5t_$(group))) \
               $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 
+# Fast-corner libraries for the reports
+FAST_LIBS := $(subst _SS_,_FF_,$(SYNTH_LIBS))
+
 include tools/tools.mk
 
 # The stock flow, in build/flow
@@ -58,11 +69,14 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        $(PNR_FLOW_VARIABLES) $(FLOW_ARGS)
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place clean FORCE
-all: place
+.PHONY: all synth floorplan place cts route final clean FORCE
+all: final
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done
+cts: $(BUILD)/cts.done
+route: $(BUILD)/route.done
+final: $(BUILD)/final.done
 
 # Hash files and variables into $@, and touch it only when the hash changes
 # $(1): files, $(2): names of variables. The lines run under make -n too, so
@@ -112,6 +126,55 @@ $(BUILD)/place.done: $(BUILD)/place.inputs
 	  $(pnr_script) flow/report_place.tcl 2>&1 | tee $(BUILD)/place.rpt
 	cp $< $@
 
+# Timing of a stage's database in both modes at both corners
+# $(1): stage, $(2): parasitics (placement, extract, or a SPEF file)
+define report_timing
+	for mode in func shift; do \
+	  DATABASE=$(BUILD)/$(1).odb STAGE=$(1) MODE=$$mode SDC=constraints/pfe_$$mode.sdc \
+	  PARASITICS=$(2) SPEF=$(BUILD)/$(1).spef SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(pnr_script) flow/report_timing.tcl || exit 1; \
+	done 2>&1 | tee $(BUILD)/$(1).rpt; test $${PIPESTATUS[0]} -eq 0
+endef
+
+# Clock trees with the skew schedule, then setup and hold repair at both corners
+$(BUILD)/cts.inputs: FORCE | $(BUILD)/place.done
+	$(call hash_inputs,$(BUILD)/place.inputs $(CTS_SCRIPTS) $(REPORT_SCRIPTS),)
+
+$(BUILD)/cts.done: $(BUILD)/cts.inputs
+	@echo "cts: starting from the placed design"
+	$(FLOW) clean_cts
+	$(FLOW) do-cts
+	cp $(FLOW_RESULTS)/4_cts.odb $(BUILD)/cts.odb
+	DATABASE=$(BUILD)/cts.odb DEF=$(BUILD)/cts.def $(pnr_script) flow/write_def.tcl
+	$(call report_timing,cts,placement)
+	cp $< $@
+
+# Global and detailed routing on M2 to M7, then fill cells
+$(BUILD)/route.inputs: FORCE | $(BUILD)/cts.done
+	$(call hash_inputs,$(BUILD)/cts.inputs $(ROUTE_SCRIPTS),)
+
+$(BUILD)/route.done: $(BUILD)/route.inputs
+	@echo "route: starting from the clock trees"
+	$(FLOW) clean_route
+	$(FLOW) do-route
+	cp $(FLOW_RESULTS)/5_route.odb $(BUILD)/route.odb
+	DATABASE=$(BUILD)/route.odb DEF=$(BUILD)/route.def $(pnr_script) flow/write_def.tcl
+	$(call report_timing,route,extract)
+	cp $< $@
+
+# Extraction, final timing, netlist and GDS
+$(BUILD)/final.inputs: FORCE | $(BUILD)/route.done
+	$(call hash_inputs,$(BUILD)/route.inputs $(FINAL_SCRIPTS),)
+
+$(BUILD)/final.done: $(BUILD)/final.inputs
+	@echo "final: starting from the routed design"
+	$(FLOW) clean_finish
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	for suffix in odb def v gds; do cp $(FLOW_RESULTS)/6_final.$$suffix $(BUILD)/final.$$suffix; done
+	$(call report_timing,final,$(FLOW_RESULTS)/6_final.spef)
+	cp $< $@
+
 # Placed netlist
 $(BUILD)/place.v: $(BUILD)/place.done
 	DATABASE=$(BUILD)/place.odb NETLIST=$@ $(pnr_script) flow/write_netlist.tcl
@@ -148,9 +211,79 @@ signoff-early: $(BUILD)/place.done
 test: signoff-function place check-place check-place-fail check-floorplan check-floorplan-fail \
       scan-shift scan-shift-fail signoff-early
 
+# Measurements of the targets that sign-off does not judge
+# Each runs on what is already built, the layout ones on the newest database of
+# the flow, and each has a test that shows it failing on a bad input.
+MEASURE_DATABASE ?= $(lastword $(wildcard $(BUILD)/place.odb $(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/final.odb))
+# Extraction refuses the unrouted delay cells of the clock test, so it runs on
+# the newest database before routing.
+CLOCK_TEST_DATABASE ?= $(lastword $(wildcard $(BUILD)/place.odb $(BUILD)/cts.odb))
+SKEW_SCHEDULE ?= flow/skew_schedule.tcl
+MEASURE_DIR := $(BUILD)/measure
+need_database = $(if $(MEASURE_DATABASE),,$(error no layout database in $(BUILD) to measure))
+
+.PHONY: measure measure-fail check-clocks check-clocks-fail check-cells check-cells-fail \
+        check-outline check-outline-fail known-outputs known-outputs-fail
+measure: check-clocks check-cells check-outline known-outputs
+measure-fail: check-clocks-fail check-cells-fail check-outline-fail known-outputs-fail
+
+# Insertion and skew are judged at SS and reported at FF.
+check-clocks:
+	$(need_database)
+	@mkdir -p $(MEASURE_DIR)
+	@status=0; for corner in ss ff; do \
+	  DATABASE=$(MEASURE_DATABASE) SDC=$(SDC_FUNC) SCHEDULE=$(SKEW_SCHEDULE) CORNER=$$corner \
+	    $(pnr_script) scripts/check_clocks.tcl > $(MEASURE_DIR)/clocks_$$corner.log 2>&1 || status=1; \
+	  grep '^clocks:' $(MEASURE_DIR)/clocks_$$corner.log; \
+	done; exit $$status
+
+check-clocks-fail:
+	$(need_database)
+	PNR="$(pnr_script)" SDC=$(SDC_FUNC) SCHEDULE=$(SKEW_SCHEDULE) WORK=$(BUILD)/tests/clock_delayed_register \
+	  tests/cases/clock_delayed_register/run.sh $(CLOCK_TEST_DATABASE)
+
+check-cells:
+	$(need_database)
+	DATABASE=$(MEASURE_DATABASE) $(pnr_script) scripts/check_cells.tcl 2>&1 | grep '^cells:'; test $${PIPESTATUS[0]} -eq 0
+
+check-cells-fail:
+	$(need_database)
+	PNR="$(pnr_script)" WORK=$(BUILD)/tests/cells_over_budget tests/cases/cells_over_budget/run.sh $(MEASURE_DATABASE)
+
+check-outline:
+	python3 scripts/check_outline.py $(BUILD)/floorplan.def
+
+check-outline-fail:
+	WORK=$(BUILD)/tests/outline_short_core tests/cases/outline_short_core/run.sh $(BUILD)/floorplan.def
+
+known-outputs:
+	SIM="$(SIM)" scripts/known_outputs.sh rtl $(BUILD)/known_outputs
+
+known-outputs-fail:
+	SIM="$(SIM)" WORK=$(BUILD)/tests/known_outputs_unreset tests/cases/known_outputs_unreset/run.sh rtl
+
 FORCE:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
-	rm -f $(foreach stage,synth floorplan place,$(BUILD)/$(stage).inputs $(BUILD)/$(stage).done)
+	rm -f $(foreach stage,synth floorplan place cts route final,$(BUILD)/$(stage).inputs $(BUILD)/$(stage).done)
 	rm -f $(BUILD)/floorplan.odb $(BUILD)/floorplan.def $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.rpt
+	rm -f $(foreach stage,cts route final,$(BUILD)/$(stage).odb $(BUILD)/$(stage).def $(BUILD)/$(stage).rpt)
+	rm -f $(BUILD)/final.gds $(BUILD)/final.v
+
+# Equivalence of the final netlist with the RTL
+# The check runs in mode func, so scan_en is held at 0. scan_out is tied to 0
+# in the RTL and driven by the chains after stitching, so it is taken off both
+# designs.
+NETLIST ?= $(BUILD)/final.v
+EQUIV_CLOCKS := clk_core clk_csr clk_fab scan_clk
+EQUIV_CONSTANTS := scan_en=0
+EQUIV_REMOVED_OUTPUTS := scan_out
+include tools/equiv.mk
+
+.PHONY: equiv equiv-fail
+equiv: $(equiv_inputs)
+	$(equiv_check) $(NETLIST) $(EQUIV_DIR)/check
+
+equiv-fail: $(equiv_inputs)
+	EQUIV=$(equiv_check) WORK=$(BUILD)/tests/equiv_broken tests/cases/equiv_broken/run.sh $(NETLIST)

@@ -11,3 +11,11 @@ synth-03,third RTL (egress and parity changes),synthesis,93126,,,,,,,,54901,,pla
 place-07,third RTL (egress and parity changes),placed and repaired,112249,15.9,213.9,23.9,0,,0.096,,59117,64,place-07.rst
 synth-04,RTL timing fixes (b1090b0 plus parity/egress/extent/flush),synthesis,89320,,,,,,,,54658,,place-08.rst
 place-08,RTL timing fixes,placed and repaired,106273,33.7,115.5,39.7,0,,,,58586,63,place-08.rst
+cts-01,third RTL (egress and parity changes),clock tree (LVT tree),,,,,,,,,,,cts-01.rst
+cts-02,third RTL (egress and parity changes),clock tree and repair (hold margin 20 ps),,-3.6,,,,,,,,,cts-01.rst
+cts-03,third RTL (egress and parity changes),clock tree and repair (hold margin 5 ps),115821,6.0,149.7,1.6,0,2.3,,,,,cts-01.rst
+cts-04,third RTL (egress and parity changes),clock tree and repair in both modes,119087,18.6,41.7,6.0,0,2.5,,,,,cts-01.rst
+route-01,third RTL (egress and parity changes),routed with fill and GDS,122029,26.2,40.4,-0.8,-0.8,7.1,9 gcell edges,0,60129,65,route-01.rst
+cts-05,RTL timing fixes,clock tree and repair in both modes,111725,11.8,71.6,18.9,0,5.4,,,,,route-02.rst
+route-02,RTL timing fixes,routed with fill and GDS,115007,21.8,47.2,1.9,0,4.5,5 gcell edges,0,59391,64,route-02.rst
+route-03,RTL timing fixes,routed with fill (setup margin 10 ps after global routing),114581,41.1,72.3,23.4,0,4.2,16 gcell edges,0,59440,64,route-03.rst
