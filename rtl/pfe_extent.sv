@@ -357,13 +357,13 @@ module pfe_extent #(
                     {128{read_even}} & even_rdata};
 
   // bounds that the flow keeps
-  a_queue_room : assert property (@(posedge clk) disable iff (rst)
+  a_queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push |-> queue_count != 4'(QUEUE));
 
-  a_stripe_room : assert property (@(posedge clk) disable iff (rst)
+  a_stripe_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     close_in |-> held != 2'd2 || map_release);
 
-  a_half_room : assert property (@(posedge clk) disable iff (rst)
+  a_half_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     push && open_valid |-> stripe_records < 9'd256);
 
 endmodule

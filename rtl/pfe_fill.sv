@@ -241,7 +241,7 @@ module pfe_fill #(
   end
 
   // check the close marker is alone
-  a_close_alone : assert property (@(posedge clk) disable iff (rst)
+  a_close_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(close_pending && advance));
 
 endmodule

@@ -468,19 +468,19 @@ module pfe_flush #(
                   (map_read == closed_write);
 
   // event order
-  a_page_done_one : assert property (@(posedge clk) disable iff (rst)
+  a_page_done_one : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     $onehot0(page_done));
 
-  a_ring_free : assert property (@(posedge clk) disable iff (rst)
+  a_ring_free : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (page_done != '0) |-> !ring_ready[data_position]);
 
-  a_accept_ready : assert property (@(posedge clk) disable iff (rst)
+  a_accept_ready : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     page_accepted |-> ring_ready[accept]);
 
-  a_closed_room : assert property (@(posedge clk) disable iff (rst)
+  a_closed_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     stripe_close |-> (closed_write - parity_read) != 3'd4 && (closed_write - map_read) != 3'd4);
 
-  a_parity_order : assert property (@(posedge clk) disable iff (rst)
+  a_parity_order : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     parity_done |-> !parity_pending);
 
 endmodule

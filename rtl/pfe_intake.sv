@@ -327,7 +327,7 @@ module pfe_intake (
   end
 
   // check the skid buffer room
-  a_skid_room : assert property (@(posedge clk) disable iff (rst)
+  a_skid_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
     !(skid_push && !skid_pop && skid_count == 2'd2));
 
 endmodule
