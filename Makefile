@@ -6,9 +6,14 @@
 #   make cts         clock trees with the skew schedule, repaired at both
 #                    corners, build/cts.{odb,def,rpt}
 #   make route       routed design with fill cells, build/route.{odb,def,rpt}
+#   make eco         schedule buffers sized on the routed parasitics, build/eco.{odb,def,log}
 #   make final       extracted timing and the layout, build/final.{odb,def,gds,v,rpt}
-#   make test        the function checks, the flow through placement and the
-#                    checks of the placed design, as CI runs them
+#   make handoff     GDS, LEF, Liberty and SPEF of each corner, netlist and SDCs
+#                    in build/handoff/
+#   make test        the function checks, the checks of the placed design, the flow
+#                    through routing with its sign-off checks, and equivalence, as
+#                    CI runs them
+#   make signoff     the whole sign-off run and the own measurements
 #
 # Each stage keeps a hash of its inputs in build/STAGE.inputs and runs again
 # only when that hash changes, so an edit reruns the stage it touches and those
@@ -36,6 +41,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/columns.tcl flow/pins.tcl flow/macros.t
 PLACE_SCRIPTS := flow/place.mk flow/post_global_place.tcl flow/synchronizers.tcl flow/report_place.tcl $(wildcard flow/scan/stitch.tcl)
 CTS_SCRIPTS := flow/cts.mk flow/skew_schedule.tcl flow/clock_arrival.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_mode.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/pre_global_route.tcl flow/shift_mode.tcl
+ECO_SCRIPTS := flow/eco_schedule.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_FUNC)
 FINAL_SCRIPTS := flow/final.mk flow/pre_final_report.tcl
 REPORT_SCRIPTS := flow/report_timing.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_SHIFT)
 
@@ -69,13 +75,14 @@ FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
        $(PNR_FLOW_VARIABLES) $(FLOW_ARGS)
 FLOW_KEEP = -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: all synth floorplan place cts route final clean FORCE
+.PHONY: all synth floorplan place cts route eco final handoff clean FORCE
 all: final
 synth: $(BUILD)/synth.done
 floorplan: $(BUILD)/floorplan.done
 place: $(BUILD)/place.done
 cts: $(BUILD)/cts.done
 route: $(BUILD)/route.done
+eco: $(BUILD)/eco.done
 final: $(BUILD)/final.done
 
 # Hash files and variables into $@, and touch it only when the hash changes
@@ -162,18 +169,54 @@ $(BUILD)/route.done: $(BUILD)/route.inputs
 	$(call report_timing,route,extract)
 	cp $< $@
 
+# Schedule buffers sized again on the extracted routing
+# The stage reads the routing's own copy and SPEF, and its result replaces
+# the flow's 5_route.odb, from which the final stage starts.
+$(BUILD)/eco.inputs: FORCE | $(BUILD)/route.done
+	$(call hash_inputs,$(BUILD)/route.inputs $(ECO_SCRIPTS),)
+
+$(BUILD)/eco.done: $(BUILD)/eco.inputs
+	@echo "eco: starting from the routed design"
+	DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef SDC=$(SDC_FUNC) OUTPUT=$(BUILD)/eco.odb \
+	  ECO_DRC=$(BUILD)/eco_drc.rpt SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  $(pnr_script) flow/eco_schedule.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
+	cp $(BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb
+	DATABASE=$(BUILD)/eco.odb DEF=$(BUILD)/eco.def $(pnr_script) flow/write_def.tcl
+	cp $< $@
+
 # Extraction, final timing, netlist and GDS
-$(BUILD)/final.inputs: FORCE | $(BUILD)/route.done
-	$(call hash_inputs,$(BUILD)/route.inputs $(FINAL_SCRIPTS),)
+$(BUILD)/final.inputs: FORCE | $(BUILD)/eco.done
+	$(call hash_inputs,$(BUILD)/eco.inputs $(FINAL_SCRIPTS),)
 
 $(BUILD)/final.done: $(BUILD)/final.inputs
-	@echo "final: starting from the routed design"
+	@echo "final: starting from the routed design after the ECO"
 	$(FLOW) clean_finish
 	$(FLOW) do-finish
 	$(FLOW) do-gds
 	for suffix in odb def v gds; do cp $(FLOW_RESULTS)/6_final.$$suffix $(BUILD)/final.$$suffix; done
 	$(call report_timing,final,$(FLOW_RESULTS)/6_final.spef)
 	cp $< $@
+
+# Hand-off views from the final database
+# Each corner has a session of its own, because with both loaded the fast
+# view takes the slow clock-to-output. The timing models are written from a
+# copy of the mode func constraints without set_driving_cell, which would
+# otherwise add the input driver's delay to every arc.
+HANDOFF := $(BUILD)/handoff
+handoff: $(BUILD)/final.done
+	@echo "handoff: views of $(BUILD)/final.odb in $(HANDOFF)"
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
+	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/model_func.sdc
+	DATABASE=$(BUILD)/final.odb SDC=$(HANDOFF)/model_func.sdc CORNER=slow LIBS="$(SYNTH_LIBS)" OUT=$(HANDOFF) \
+	  $(pnr_script) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/slow.log; test $${PIPESTATUS[0]} -eq 0
+	DATABASE=$(BUILD)/final.odb SDC=$(HANDOFF)/model_func.sdc CORNER=fast LIBS="$(FAST_LIBS)" OUT=$(HANDOFF) \
+	  $(pnr_script) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/fast.log; test $${PIPESTATUS[0]} -eq 0
+	rm $(HANDOFF)/model_func.sdc
+	@ls -l $(HANDOFF)
 
 # Placed netlist
 $(BUILD)/place.v: $(BUILD)/place.done
@@ -207,9 +250,27 @@ signoff-function:
 signoff-early: $(BUILD)/place.done
 	signoff run signoff/pfe.toml --early $(BUILD)/place.def -j $(THREADS) --out $(BUILD)/signoff-early
 
+# Layout checks of sign-off that CI runs on the routed design
+.PHONY: signoff-layout open-item-fail equiv-open signoff
+signoff-layout: $(BUILD)/final.done
+	signoff run signoff/pfe.toml --only routing,slack -j $(THREADS) --out $(BUILD)/signoff-layout
+
+# Own checks that may stand open in signoff/pending
+open-item-fail:
+	tests/cases/open_item_unlisted/run.sh
+
+equiv-open: $(BUILD)/final.done
+	scripts/open_item.sh equiv $(MAKE) --no-print-directory equiv EQUIV_WALL_S=3000
+
 # The test command of CI
 test: signoff-function place check-place check-place-fail check-floorplan check-floorplan-fail \
-      scan-shift scan-shift-fail signoff-early
+      scan-shift scan-shift-fail signoff-early open-item-fail final signoff-layout equiv-open
+
+# The whole sign-off, from a clean checkout to GDS, and the own scripts
+signoff: final
+	-signoff run signoff/pfe.toml -j 4
+	$(MAKE) --no-print-directory -k measure scan-shift handoff
+	scripts/open_item.sh equiv $(MAKE) --no-print-directory equiv EQUIV_WALL_S=3000
 
 # Measurements of the targets that sign-off does not judge
 # Each runs on what is already built, the layout ones on the newest database of
@@ -268,16 +329,20 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_WORK)
 	rm -f $(foreach stage,synth floorplan place cts route final,$(BUILD)/$(stage).inputs $(BUILD)/$(stage).done)
 	rm -f $(BUILD)/floorplan.odb $(BUILD)/floorplan.def $(BUILD)/place.odb $(BUILD)/place.def $(BUILD)/place.rpt
-	rm -f $(foreach stage,cts route final,$(BUILD)/$(stage).odb $(BUILD)/$(stage).def $(BUILD)/$(stage).rpt)
+	rm -f $(foreach stage,cts route eco final,$(BUILD)/$(stage).odb $(BUILD)/$(stage).def $(BUILD)/$(stage).rpt)
+	rm -f $(BUILD)/eco.inputs $(BUILD)/eco.done $(BUILD)/eco.log $(BUILD)/eco_drc.rpt
+	rm -rf $(BUILD)/handoff
 	rm -f $(BUILD)/final.gds $(BUILD)/final.v
 
 # Equivalence of the final netlist with the RTL
-# The check runs in mode func, so scan_en is held at 0. scan_out is tied to 0
-# in the RTL and driven by the chains after stitching, so it is taken off both
-# designs.
+# The check runs in mode func, so test_mode and scan_en are held at 0. scan_out
+# is tied to 0 in the RTL and driven by the chains after stitching, so it is
+# taken off both designs. After 16 ticks of reset no further register is set.
 NETLIST ?= $(BUILD)/final.v
 EQUIV_CLOCKS := clk_core clk_csr clk_fab scan_clk
-EQUIV_CONSTANTS := scan_en=0
+EQUIV_CONSTANTS := test_mode=0 scan_en=0
+EQUIV_RESETS := rst_core_n=0 rst_csr_n=0 rst_fab_n=0
+EQUIV_RESET_CYCLES := 16
 EQUIV_REMOVED_OUTPUTS := scan_out
 include tools/equiv.mk
 

@@ -1,0 +1,222 @@
+# Schedule ECO on the routed design
+
+set flow_dir [file dirname [info script]]
+source [file join $flow_dir skew_schedule.tcl]
+source [file join $flow_dir clock_arrival.tcl]
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Read both corners, the routed database and its extracted parasitics
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach library $::env([string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $library
+    }
+}
+read_db $::env(DATABASE)
+source $platform/setRC.tcl
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(SPEF)
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Find the schedule's buffers and the clock pins that each drives
+# post_cts.tcl names each buffer after its group.
+set buffers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(sram_clock|fill_loop)_[0-9]+$} [$inst getName] -> group]} {
+        continue
+    }
+    set pins {}
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    lappend buffers [list $group $inst $pins]
+}
+if {![llength $buffers]} {
+    error "eco: no schedule buffer in $::env(DATABASE)"
+}
+puts "eco: [llength $buffers] schedule buffers"
+
+# Open an incremental routing session
+# Fill cells come out so that a larger buffer finds room beside its place.
+set fillers {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(FILLER|DECAP)} $master]} {
+        dict set fillers $master 1
+    }
+}
+remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M5-M7 0.10
+global_route -start_incremental -allow_congestion
+
+# Worst distance of a buffer's pins from a target, at the slow corner
+proc pin_error {pins target} {
+    set worst 0.0
+    foreach pin $pins {
+        set time [clock_arrival $pin clk_core slow]
+        if {$time eq ""} {
+            error "eco: clk_core does not reach [get_full_name $pin]"
+        }
+        set worst [expr {max($worst, abs($time - $target))}]
+    }
+    return $worst
+}
+
+# Size a buffer for the smallest worst error of its pins
+# The routed wires stay as extracted, so only the buffer's own delay and its
+# input load change with the size. A size must gain 1 ps to replace the
+# routed one.
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+proc size_for_pins {inst pins target sizes} {
+    set best [list [pin_error $pins $target] [[$inst getMaster] getName]]
+    $inst setDoNotTouch 0
+    foreach size $sizes {
+        $inst swapMaster [[ord::get_db] findMaster $size]
+        set error [pin_error $pins $target]
+        if {$error < [lindex $best 0] - 1.0} {
+            set best [list $error $size]
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    $inst setDoNotTouch 1
+    return [lindex $best 0]
+}
+
+# Earliest and latest arrival among pins, at the slow corner
+proc arrival_range {pins} {
+    set times [lmap pin $pins {clock_arrival $pin clk_core slow}]
+    return [list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
+}
+
+# Mend each buffer whose pins stray more than 10 ps from the offset
+# Each schedule buffer hangs on an upper net of the tree, and routing that net
+# again moves a quarter of the registers (5 ps on the mean in one trial). An
+# early cluster therefore gets a delay buffer after its schedule buffer, on
+# the group's own net, and only a late one has its schedule buffer resized.
+set core_pins [register_clock_pins clk_core]
+set core_mean [mean_arrival $core_pins clk_core slow]
+puts [format "eco: clk_core mean arrival %.1f ps at slow over %d registers" $core_mean [llength $core_pins]]
+set resized {}
+foreach entry $buffers {
+    lassign $entry group inst pins
+    set name [$inst getName]
+    set target [expr {$core_mean + [dict get $skew_schedule $group offset]}]
+    set before [pin_error $pins $target]
+    set before_size [[$inst getMaster] getName]
+    lassign [arrival_range $pins] earliest latest
+    if {$before <= 10} {
+        puts [format "eco: %-12s %-20s %2d pins, %+5.1f to %+5.1f ps from the offset, kept" \
+                  $group $name [llength $pins] [expr {$earliest - $target}] [expr {$latest - $target}]]
+        continue
+    }
+    if {$latest < $target} {
+        set net [[$inst findITerm Y] getNet]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+        set delay [insert_buffer -buffer_cell [lindex $sizes 0] -net [get_nets [$net getName]] \
+                       -buffer_name ${name}_delay -net_name ${name}_delay -location $location]
+        if {[catch {$delay getName} delay_name]} {
+            set delay_name [get_full_name $delay]
+        }
+        set delay [$block findInst $delay_name]
+        $inst setDoNotTouch 1
+        $net setDoNotTouch 1
+        [[$delay findITerm Y] getNet] setDoNotTouch 1
+        set error [size_for_pins $delay $pins $target $sizes]
+        lappend resized $delay
+        set action "delayed by [[$delay getMaster] getName]"
+    } else {
+        set error [size_for_pins $inst $pins $target $sizes]
+        set size [[$inst getMaster] getName]
+        if {$size eq $before_size} {
+            set action "kept at $size"
+        } else {
+            lappend resized $inst
+            set action "resized to $size"
+        }
+    }
+    puts [format "eco: %-12s %-20s %2d pins, %+5.1f to %+5.1f ps from the offset, %s, worst error %.1f to %.1f ps" \
+              $group $name [llength $pins] [expr {$earliest - $target}] [expr {$latest - $target}] $action $before $error]
+}
+set resized [lsort -unique $resized]
+
+# Check the schedule at the slow corner again
+# The mean moves a little with the loop flops, which are registers too.
+set core_mean [mean_arrival $core_pins clk_core slow]
+set farthest {}
+foreach entry $buffers {
+    lassign $entry group inst pins
+    set error [pin_error $pins [expr {$core_mean + [dict get $skew_schedule $group offset]}]]
+    if {![dict exists $farthest $group] || $error > [dict get $farthest $group]} {
+        dict set farthest $group $error
+    }
+}
+dict for {group error} $farthest {
+    puts [format "eco: %-12s farthest pin %.1f ps from its offset at slow, on the extracted routing" $group $error]
+}
+puts "eco: [llength $resized] buffers added or resized"
+
+# Legalize and route the changed buffers again
+# Only the changed buffers may move in the legalization.
+if {[llength $resized]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $resized $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    set places {}
+    foreach inst $resized {
+        dict set places [$inst getName] [$inst getLocation]
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Drop the wires of every net on a resized buffer
+    set touched {}
+    foreach inst $resized {
+        if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
+            puts "eco: [$inst getName] moved from [dict get $places [$inst getName]] to [$inst getLocation]"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: [dict size $touched] nets to route again"
+}
+global_route -end_incremental -allow_congestion
+if {[llength $resized]} {
+    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
+}
+
+# Fill and connect the supplies again
+filler_placement [dict keys $fillers]
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+check_placement -verbose
+
+write_db $::env(OUTPUT)
+puts "eco: wrote $::env(OUTPUT)"
