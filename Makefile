@@ -260,17 +260,22 @@ open-item-fail:
 	tests/cases/open_item_unlisted/run.sh
 
 equiv-open: $(BUILD)/final.done
-	scripts/open_item.sh equiv $(MAKE) --no-print-directory equiv EQUIV_WALL_S=3000
+	scripts/open_item.sh equiv $(MAKE) --no-print-directory equiv EQUIV_WALL_S=1800
 
 # The test command of CI
 test: signoff-function place check-place check-place-fail check-floorplan check-floorplan-fail \
       scan-shift scan-shift-fail signoff-early open-item-fail final signoff-layout equiv-open
 
+# Layout picture of the README, drawn by OpenROAD's viewer without a display
+.PHONY: picture
+picture: $(BUILD)/final.done
+	DEF=$(BUILD)/final.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
+
 # The whole sign-off, from a clean checkout to GDS, and the own scripts
 signoff: final
 	-signoff run signoff/pfe.toml -j 4
 	$(MAKE) --no-print-directory -k measure scan-shift handoff
-	scripts/open_item.sh equiv $(MAKE) --no-print-directory equiv EQUIV_WALL_S=3000
+	scripts/open_item.sh equiv $(MAKE) --no-print-directory equiv EQUIV_WALL_S=1800
 
 # Measurements of the targets that sign-off does not judge
 # Each runs on what is already built, the layout ones on the newest database of

@@ -446,3 +446,105 @@ between them. The six 256x256 columns take 199.5 um of the width. The remaining
 width is shared by the two bands and the three channels in the ratio 22:25, which
 gives bands of about 27 um and channels of about 30 um. The column pairs stand back
 to back, so no short row is left between them.
+
+Clock trees and skew schedule
+-----------------------------
+
+Each functional clock reaches its registers through its clock mux (an SLVT cell) and
+a tree of SLVT buffers. The trees of ``clk_csr`` and ``clk_fab`` are delayed at their
+muxes to match ``clk_core``, so that the ``clk_core``/``clk_csr`` paths see no skew
+between the trees and mode shift, in which ``scan_clk`` passes all three, holds.
+The insertion delay is at most 380 ps on ``clk_core`` and ``clk_fab`` and the
+unscheduled skew at most 60 ps.
+
+Two groups of clock pins are scheduled apart from the tree. Before the tree is built
+their pins leave the clock net. Afterwards each SRAM clock pin gets a buffer of its
+own beside the macro, and each cluster of loop flops within 25 um one buffer, driven
+from the tree net whose arrival comes nearest the offset. The offsets count from the
+mean arrival of ``clk_core`` at its registers at the slow corner, and each must be
+met within 15 ps there.
+
+=============== ======= ==========================================================
+Group           Offset  Reason
+=============== ======= ==========================================================
+SRAM clock pins -60 ps  The macros need 50 ps of hold at every input, and their
+                        read data feeds the parity XOR and the gather mux. At
+                        placement the write data keeps 9 ps of hold at the fast
+                        corner, the reads 128 ps of setup and the worst input 86 ps.
+                        An early clock gives the inputs hold margin, which would
+                        otherwise take hold buffers on most of the 4,000 macro
+                        inputs, and costs them setup that they can spare.
+Fill-pointer    -10 ps  The position, lane and page registers decide in one cycle
+loop flops              whether the intake takes the next beat, and ``fc_split``
+                        drives the rotate selects of the whole funnel. Their paths
+                        out keep 73 ps at placement and their paths in 50 ps, so
+                        10 ps moves to the wider side.
+=============== ======= ==========================================================
+
+The plan also named the parity unit's forwarding flops. The parity unit no longer
+forwards a pending write, and no parity register starts a path that needs time, so
+no parity group is scheduled.
+
+An early clock gives setup time back as hold time at the fast corner, so the SRAM
+offset was chosen with the hold-buffer budget (7% of cell area). Hold is repaired
+with a margin of 5 ps after the tree and after global routing.
+
+Power grid and IR drop
+----------------------
+
+Each rail has M1 and M2 rails in the rows, straps on M5 to M7, and a mesh on M8 and
+M9 that the chip's grid feeds from above. The chip is taken as flip-chip, with bumps
+in an array of 50 um pitch in which VDD and VSS alternate along rows and columns, so
+each rail has one bump in every 5000 um2. The array is centred on the block, which
+gives each rail 21 bumps. Each bump lands on a 16 um pad, and the sign-off
+configuration feeds the net at five points along every M9 strap of that net under
+the pad.
+
+The static drop must stay within 3% of the supply on each rail. The analysis runs at
+the typical corner (0.70 V), where 3% is 21 mV. The grid was sized on this load:
+
+====================== ========= ===================================
+Load                   Power     Density
+====================== ========= ===================================
+14 fakeram7_256x256    126 mW    3.2 W/mm2 over each macro
+2 fakeram_256x128      10 mW
+Standard cells         60 mW     1.2 W/mm2 over the logic
+Total                  196 mW    2.1 W/mm2 over the core
+====================== ========= ===================================
+
+The cells were estimated at 40 to 60 mW, and the upper end is taken as margin. At
+0.70 V each rail carries 280 mA, or 13.3 mA for each bump. Upright, M9 (1.6 um at a
+10.8 um pitch, 0.4 ohm/sq), M7 (0.544 um at 10.8 um) and M5 (0.12 um at 5.4 um) give
+2.7, 7.9 and 20.8 ohm/sq, or 1.8 ohm/sq together. Across, M8 (1.6 um at 10.8 um) and
+M6 (0.288 um at 5.4 um) give 1.7 ohm/sq together. Taken as a sheet of 1.8 ohm/sq,
+each bump feeds a disc of radius b = 39.9 um (5000 um2) through a contact of radius
+a = 4 um (a quarter of the pad), with a load of q = 3.0 uA/um2:
+
+.. math::
+
+   \Delta V = \frac{q R_s}{2} \left[ b^2 \ln\frac{b}{a} - \frac{b^2 - a^2}{2} \right]
+            = 7.8 \, \mathrm{mV}
+
+Over a macro column the load is 1.5 times the mean, so a bump there sees up to
+11.8 mV, and the vias below M5 add 0.5 to 1.5 mV. The estimate is 9 to 13 mV, 1.3% to
+1.9%, and the drop grows about as the square of the bump pitch, so the grid holds
+the limit for bump arrays of up to about 70 um.
+
+Sign-off's workload draws more than this plan. The cells take about 92 mW at full
+rate, and sign-off adds each macro's Liberty power (about 3.9 mW) to the stated 9 or
+5 mW, for 292 mW in all. The measured drop is in the README. It depends on placement:
+the worst cells lie in the lowest and highest rows of the channel of column pair B,
+where the nearest M8 strap of the net lies beyond the last row, and straps of M7, M8
+and M9 at a 5.4 um pitch would give that region about a third more margin.
+
+The achieved arrivals below are offsets from the mean ``clk_core`` arrival at its
+registers, measured on the extracted routing of run route-06 by the project's clock
+check (``make check-clocks``). Only the slow corner is judged. At the fast corner
+the whole tree is faster, so the offsets shrink with it.
+
+=============== ======= ============================== ==============================
+Group           Offset  Achieved at SS (worst error)   Achieved at FF
+=============== ======= ============================== ==============================
+SRAM clock pins -60 ps  -69.5 to -56.8 ps (9.5 ps)     -48.5 to -33.1 ps
+Loop flops      -10 ps  -19.7 to -9.0 ps (9.7 ps)      -17.1 to +11.3 ps
+=============== ======= ============================== ==============================

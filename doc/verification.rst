@@ -1,0 +1,105 @@
+Verification
+============
+
+The engine is verified at its ports by a self-checking bench against a reference
+model, both written from the specification and the interface description. Sign-off
+runs the bench on the RTL and on the netlists, measures coverage, and draws mutants.
+The project's own scripts cover what sign-off does not.
+
+Reference model
+---------------
+
+The model (``tb/pfe_model.sv``) takes the frames as the bench sends them and the die
+order registers, applies the framing rules, packs the bytes and builds every page
+that the engine must send, in order: data pages with their trailers, the parity page
+and the map page with its CRC-32C, each with its die and kind. It also keeps the
+expected error bits and counters. Its CRC is computed bit by bit and is checked
+against the standard value 0xE3069283 for the string "123456789" at the start of
+every run.
+
+Bench runs
+----------
+
+The bench (``tb/pfe_tb.sv``) drives and observes only the ports of ``pfe``. Every run
+checks each page byte by byte against the model and the pass-through in every cycle,
+and ends with ``BENCH PASS`` or ``BENCH FAIL``.
+
+============ =========================================================================
+Run          What it covers
+============ =========================================================================
+workload     sustained random chunks of 512 to 4096 bytes (513 often), contiguous and
+             scattered LBAs, egress always ready; prints the throughput figures
+boundary     page boundaries at every byte offset of a row, 33-entry trailers
+frames       short and long frames, lengths out of range, reserved kinds
+stalls       random egress backpressure and intake gaps; a map page held back until end
+             of stream closes the next stripe in either half of the extent ring; a
+             lane sweep under patterned backpressure
+eos          end of stream with a partial page, stripes of one and two pages, a stripe
+             ending exactly on a page boundary, DONE, the interrupt and the counters
+csr          register access, strobes, SLVERR, a read and a write of one register in
+             one cycle, W1C, the die order rewritten during a flush, a repeated die ID,
+             START while busy, ``pfail_req``
+reset_core   ``rst_core_n`` alone in mid-page under backpressure: the held beat, the
+             abort beat, a new flush, an intake beat in the first cycle after reset
+reset_fab    ``rst_fab_n`` alone during a data page and during the parity page: the cut
+             page is sent again from row 0
+reset_csr    ``rst_csr_n`` alone after a DONE event and with the START toggle at 1
+reset_all    all resets together at the minimum length from a state left by traffic,
+             then each alone, swept over the cycles around START, DONE and the FIFO
+passthru     the two-cycle latency with random data; then test mode, in which
+             ``scan_clk`` clocks every domain through a flush with exact port latencies
+rebuild      one data page rebuilt from the parity page and the other pages
+============ =========================================================================
+
+Every reset is applied for exactly the minimum length of 24 ns.
+
+Results
+-------
+
+The figures below come from the sign-off run named with each, on the commit that
+the README gives.
+
+============================ ==========================================================
+Check                        Result
+============================ ==========================================================
+Bench, twelve runs           all pass in Verilator and in the four-state simulator
+Sustained intake             38.381 GB/s against 38.362 (0.999 of 51.2 x 6/8)
+Payload rate                 38.157 GB/s
+Coverage                     passes the 90% bars on lines and branches
+Mutants                      passes the bars (26 of 30 and 14 of 20)
+============================ ==========================================================
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Each survivor was applied by hand to a copy of the RTL and run against all twelve
+runs, and a probe copy of the RTL counted the cycles in which the mutant would act
+differently. None of these can be caught from the ports by a bench of this length.
+
+======================================== ===================================================
+Mutant                                   Reason
+======================================== ===================================================
+extent ``held == 2'd2`` (blocked)        Unreachable: a record of a third stripe would need
+                                         slot 0 free of the second stripe's first page,
+                                         which leaves only after the oldest map page.
+slot clock enable ``step != 0``          Redundant term: ``wr_valid`` is high in every
+                                         cycle with a nonzero step, so the mutant only adds
+                                         clock edges while the slot's SRAM is idle.
+flush counter carry (``rst || launch``)  Long counter: the mutant blocks the carry into
+                                         the upper half of PAGES, which needs 65,535 pages
+                                         in one flush.
+slot lane 30 mask stuck at 1             Unreachable: a beat that starts at lane 31 ends
+                                         the row, and the row write takes the old lane 30
+                                         on the same edge.
+egress ``~head_split``                   Unreachable: the odd row leaves first and clears
+                                         the split in the cycle that it loads the head.
+======================================== ===================================================
+
+Weaknesses
+~~~~~~~~~~
+
+* The bench is built at six slots only, the default. The RTL elaborates and was
+  unit-tested at four to eight slots.
+* A W1C write of DONE in the very cycle in which the DONE event arrives cannot be
+  aligned from the ports, so it is not tested.
+* An end-of-stream header without ``in_last`` is not tested.
