@@ -50,3 +50,6 @@ foreach port [$block getBTerms] {
     [$port getNet] setDoNotTouch 1
 }
 puts "post global placement: $added scan output buffers added, every scan_out buffer kept from repair"
+
+# Connect the new buffers' supply pins
+global_connect

@@ -21,3 +21,4 @@ route-02,RTL timing fixes,routed with fill and GDS,115007,21.8,47.2,1.9,0,4.5,5 
 route-03,RTL timing fixes,routed with fill (setup margin 10 ps after global routing),114581,41.1,72.3,23.4,0,4.2,16 gcell edges,0,59440,64,route-03.rst
 route-04,RTL timing fixes,routed with synchronizers together and scan_out buffers; schedule ECO resizing,118202,12.6,97.6,15.0,0,-0.1,4 gcell edges,0,,,route-04.rst
 route-05,RTL timing fixes,routed without hold repair after placement; ECO with delay buffers,116802,14.7,89.5,16.4,0,5.9,5 gcell edges,0,,,route-05.rst
+route-06,RTL timing fixes (commit 74efe2c flow),routed with ECO and final; sign-off slack,118206,20.3,97.6,15.0,0,4.0,4 gcell edges,0,,,route-06.rst
