@@ -120,3 +120,13 @@ report shows ``u_rst_csr.stage2``'s scan input at a slew of 608 ps against the
 320 ps limit: the net from ``u_rst_csr.stage1`` (placed at 175, 5 um, beside
 its pin) to ``stage2`` (at 244, 239 um) is kept from buffering as a
 synchronizer net, and the two stages want to stand together.
+
+Sign-off's DRC check
+--------------------
+
+A run of sign-off's ``drc`` check alone on the final GDS of route-02 passed
+after 2,650 s::
+
+    PASS  drc          3 of 3 items passed, 2650 s
+            note: the deck ran on 196 of the die's 980 windows; --seed draws others
+            note: 148043 markers lie in 14 rules that stock blocks break too, and are not judged

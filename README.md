@@ -17,9 +17,10 @@ at full size (six slots, 16 SRAMs, 118,206 placed cells), and the flow reaches G
 with no router violation. The first whole sign-off run (on the route-02 layout)
 passed lock, size, design, bench, coverage, rtl, equiv, gatesim, grid, placement,
 macros, lvs, power, ir, routing, parasitics, corners, clocks, sdc, constrained and
-exceptions; it failed structure and crossings on settings that the configuration
-now holds, failed electrical and slack, and its DRC check did not finish. On the
-newer route-06 layout sign-off's slack check passes and electrical still fails. The
+exceptions, and DRC in a run of its own; it failed structure and crossings on
+settings that the configuration now holds (not yet run again), and failed
+electrical and slack. On the newer route-06 layout sign-off's slack check passes
+and electrical still fails. The
 open items are listed below and in `signoff/pending`.
 
 **RTL freeze:** the RTL is frozen at commit `1a9c004`. The outline at 62% starting
@@ -50,7 +51,7 @@ the run column says otherwise; runs/ holds each run's record.
 | Sustained intake | >= 0.999 x 51.2 x 6/8 GB/s | 38.381 GB/s (0.9995) | bench workload |
 | Synthesized cells | <= 246,000 (1.5 x 164,000) | 89,320 | synth-04 |
 | Router violations | 0 | 0 | route-06 |
-| DRC, LVS | no class beyond stock / clean | DRC not finished (open); LVS PASS | route-02 |
+| DRC, LVS | no class beyond stock / clean | DRC PASS (196 of 980 windows), LVS PASS | route-02 |
 | Equivalence | proved | sign-off equiv and rtl PASS; eqcheck undecided (open) | route-02 |
 | Scan | 16 chains, full scan | 16 chains, shift simulation PASS | route-06 |
 
@@ -60,7 +61,6 @@ the run column says otherwise; runs/ holds each run's record.
 |---|---|
 | electrical, slew | 288 scan-enable pins over 320 ps at SS (worst 751 ps): a chain of small inverters that repair left on the scan_en net |
 | electrical, port buffers | eg_ready: repair moved two gates of the egress port onto the port net beside its buffer |
-| drc | did not finish within the run; finished windows of the route-02 GDS hold M4.S.2 and M4.W.5 markers near the SRAM pins |
 | record | no whole run has finished on the final layout, so runs/signoff.csv is empty |
 | equiv (own) | eqcheck gives no answer (exit 2) within its budget; sign-off's equiv and rtl checks pass |
 | mutants | the bars pass; five survivors remain, each unreachable from the ports or a long counter (doc/verification.rst) |
