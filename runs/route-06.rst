@@ -15,7 +15,7 @@ Figure                              Value
 =================================== ==============================================
 Setup slack at SS (flow, extracted) clk_core +20.3, clk_csr +97.6, clk_fab +15.0 ps
 Hold slack at FF (flow, extracted)  +4.0 ps (clk_core)
-Sign-off slack                      PASS, 36 of 36 items
+Sign-off slack, routing              PASS, 36 of 36 and 6 of 6 items
 Sign-off electrical                 FAIL, 6 of 13 items
 Router violations                   0 (also after the ECO's reroute)
 Global route edges over capacity    4, all with free tracks
@@ -43,5 +43,5 @@ The placement check found the 16 new scan output buffers with their supply pins
 unconnected in ``build/place.odb`` (later stages connect them), so the hook
 after global placement now connects supplies after it inserts them.
 
-Sign-off's ``clocks`` and ``routing`` checks had not ended when this record
-was written.
+Sign-off's ``routing`` check passed (6 of 6 items, 1,216 s). Its ``clocks``
+check had not ended when this record was written.
