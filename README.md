@@ -52,7 +52,7 @@ the run column says otherwise; runs/ holds each run's record.
 | Synthesized cells | <= 246,000 (1.5 x 164,000) | 89,320 | synth-04 |
 | Router violations | 0 | 0 | route-06 |
 | DRC, LVS | no class beyond stock / clean | DRC PASS (196 of 980 windows), LVS PASS | route-02 |
-| Equivalence | proved | sign-off equiv and rtl PASS; eqcheck undecided (open) | route-02 |
+| Equivalence | proved | sign-off equiv and rtl PASS; the equivalence checker gives no answer (open) | route-02 |
 | Scan | 16 chains, full scan | 16 chains, shift simulation PASS | route-06 |
 
 ## Open items
@@ -62,7 +62,7 @@ the run column says otherwise; runs/ holds each run's record.
 | electrical, slew | 288 scan-enable pins over 320 ps at SS (worst 751 ps): a chain of small inverters that repair left on the scan_en net |
 | electrical, port buffers | eg_ready: repair moved two gates of the egress port onto the port net beside its buffer |
 | record | no whole run has finished on the final layout, so runs/signoff.csv is empty |
-| equiv (own) | eqcheck gives no answer (exit 2) within its budget; sign-off's equiv and rtl checks pass |
+| equiv (own) | the equivalence checker gives no answer (exit 2) within its budget; sign-off's equiv and rtl checks pass |
 | mutants | the bars pass; five survivors remain, each unreachable from the ports or a long counter (doc/verification.rst) |
 
 ## Using the repository
