@@ -38,7 +38,7 @@ SDC_SHIFT := constraints/pfe_shift.sdc
 FLOW_CONFIG := flow/config.mk
 FLOORPLAN_SCRIPTS := flow/config.mk flow/columns.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/dont_use.tcl flow/synchronizers.tcl \
                      flow/post_floorplan.tcl $(wildcard flow/scan/swap.tcl)
-PLACE_SCRIPTS := flow/place.mk flow/post_global_place.tcl flow/synchronizers.tcl flow/report_place.tcl $(wildcard flow/scan/stitch.tcl)
+PLACE_SCRIPTS := flow/place.mk flow/post_global_place.tcl flow/scan/enable_tree.tcl flow/synchronizers.tcl flow/report_place.tcl $(wildcard flow/scan/stitch.tcl)
 CTS_SCRIPTS := flow/cts.mk flow/skew_schedule.tcl flow/clock_arrival.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_mode.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/pre_global_route.tcl flow/shift_mode.tcl
 ECO_SCRIPTS := flow/eco_schedule.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_FUNC)

@@ -19,10 +19,11 @@ foreach domain {core csr fab} {
 
 # Drive scan_clk to the muxes with a strong buffer
 # In mode shift scan_clk reaches all three trees through the port buffer,
-# which is too weak for the wire to the muxes.
+# which is too weak for the wire to the muxes. The hook after global placement
+# already sized it and keeps it from repair; this checks that it stands.
 set scan_driver [[[[$block findInst u_mux_core.u_mux] findITerm B1] getNet] getFirstOutput]
-if {$scan_driver ne "NULL" && [string match BUF* [[[$scan_driver getInst] getMaster] getName]]} {
-    [$scan_driver getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+if {$scan_driver eq "NULL" || [[[$scan_driver getInst] getMaster] getName] ne "BUFx16f_ASAP7_75t_SL"} {
+    error "pre cts: scan_clk reaches the clock muxes through no BUFx16f_ASAP7_75t_SL"
 }
 
 # Take the scheduled clock pins off the tree
