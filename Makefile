@@ -178,7 +178,7 @@ $(BUILD)/eco.inputs: FORCE | $(BUILD)/route.done
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	@echo "eco: starting from the routed design"
 	DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef SDC=$(SDC_FUNC) OUTPUT=$(BUILD)/eco.odb \
-	  ECO_DRC=$(BUILD)/eco_drc.rpt SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
+	  ECO_DRC=$(BUILD)/eco_drc.rpt ECO_SPEF=$(BUILD)/eco.spef SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  $(pnr_script) flow/eco_schedule.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb
 	DATABASE=$(BUILD)/eco.odb DEF=$(BUILD)/eco.def $(pnr_script) flow/write_def.tcl

@@ -58,6 +58,14 @@ set_global_routing_layer_adjustment M2-M7 0.25
 set_global_routing_layer_adjustment M5-M7 0.10
 global_route -start_incremental -allow_congestion
 
+# Name of an instance that insert_buffer returned
+proc buffer_name_of {buffer} {
+    if {[catch {$buffer getName} name]} {
+        set name [get_full_name $buffer]
+    }
+    return $name
+}
+
 # Worst distance of a buffer's pins from a target, at the slow corner
 proc pin_error {pins target} {
     set worst 0.0
@@ -106,6 +114,7 @@ set core_pins [register_clock_pins clk_core]
 set core_mean [mean_arrival $core_pins clk_core slow]
 puts [format "eco: clk_core mean arrival %.1f ps at slow over %d registers" $core_mean [llength $core_pins]]
 set resized {}
+set unmended {}
 foreach entry $buffers {
     lassign $entry group inst pins
     set name [$inst getName]
@@ -137,6 +146,9 @@ foreach entry $buffers {
         set action "delayed by [[$delay getMaster] getName]"
     } else {
         set error [size_for_pins $inst $pins $target $sizes]
+        if {$error > 10} {
+            lappend unmended $inst
+        }
         set size [[$inst getMaster] getName]
         if {$size eq $before_size} {
             set action "kept at $size"
@@ -148,7 +160,93 @@ foreach entry $buffers {
     puts [format "eco: %-12s %-20s %2d pins, %+5.1f to %+5.1f ps from the offset, %s, worst error %.1f to %.1f ps" \
               $group $name [llength $pins] [expr {$earliest - $target}] [expr {$latest - $target}] $action $before $error]
 }
-set resized [lsort -unique $resized]
+# Hang a late buffer that no size mends on an earlier tree net
+# A schedule buffer whose pins stay more than 10 ps late at its best size
+# takes its input from the ungated clk_core tree net (below the root's own
+# net) within 150 um that brings it nearest the offset, counting 0.25 ps for
+# each micrometre of new wire. Both nets are routed again.
+set root [$block findInst u_mux_core.u_mux]
+proc tree_depth {inst root} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        if {$inst eq $root} {
+            return $depth
+        }
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+    }
+    return 0
+}
+set taps {}
+foreach tap_inst [$block getInsts] {
+    if {![string match clkbuf_* [$tap_inst getName]] || [tree_depth $tap_inst $root] < 2} {
+        continue
+    }
+    set time [clock_arrival [get_pins [$tap_inst getName]/Y] clk_core slow]
+    if {$time ne ""} {
+        lappend taps [list [[$tap_inst findITerm Y] getNet] $time [$tap_inst getBBox]]
+    }
+}
+set retapped {}
+set retapped_nets {}
+set core_mean [mean_arrival $core_pins clk_core slow]
+foreach entry $buffers {
+    lassign $entry group inst pins
+    if {[lsearch -exact $unmended $inst] < 0} {
+        continue
+    }
+    set target [expr {$core_mean + [dict get $skew_schedule $group offset]}]
+    lassign [arrival_range $pins] earliest latest
+    set late [expr {$latest - $target}]
+    if {[pin_error $pins $target] <= 10 || $late <= 10} {
+        continue
+    }
+    set input [clock_arrival [get_pins [$inst getName]/A] clk_core slow]
+    set box [$inst getBBox]
+    set old_net [[$inst findITerm A] getNet]
+    set best {}
+    foreach tap $taps {
+        lassign $tap net time tap_box
+        if {$net eq $old_net} {
+            continue
+        }
+        set dx [expr {max(0, max([$tap_box xMin] - [$box xMin], [$box xMin] - [$tap_box xMax]))}]
+        set dy [expr {max(0, max([$tap_box yMin] - [$box yMin], [$box yMin] - [$tap_box yMax]))}]
+        set distance [expr {double($dx + $dy) / $dbu}]
+        if {$distance > 150} {
+            continue
+        }
+        set predicted [expr {$late + $time + 0.25 * $distance - $input}]
+        if {$predicted < -10 + [expr {$latest - $earliest}]} {
+            continue
+        }
+        set cost [expr {abs($predicted) + 0.05 * $distance}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+            set best [list $cost $net $time $distance $predicted]
+        }
+    }
+    if {![llength $best] || abs([lindex $best 4]) >= $late - 1} {
+        puts [format "eco: %-12s %-20s %+5.1f ps late, no earlier tree net serves" $group [$inst getName] $late]
+        continue
+    }
+    lassign $best cost net time distance predicted
+    $inst setDoNotTouch 0
+    [$inst findITerm A] disconnect
+    [$inst findITerm A] connect $net
+    $inst setDoNotTouch 1
+    lappend retapped $inst
+    dict set retapped_nets [$old_net getName] $old_net
+    dict set retapped_nets [$net getName] $net
+    puts [format "eco: %-12s %-20s %+5.1f ps late, input moved from %s (%.1f ps) to %s (%.1f ps, %.1f um away), about %+.1f ps after routing" \
+              $group [$inst getName] $late [$old_net getName] $input [$net getName] $time $distance $predicted]
+}
+
+set resized [lsort -unique [concat $resized $retapped]]
 
 # Check the schedule at the slow corner again
 # The mean moves a little with the loop flops, which are registers too.
@@ -198,6 +296,11 @@ if {[llength $resized]} {
             }
         }
     }
+    if {[dict size $retapped_nets]} {
+        dict for {name net} $retapped_nets {
+            dict set touched $name $net
+        }
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -210,6 +313,84 @@ global_route -end_incremental -allow_congestion
 if {[llength $resized]} {
     detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
 }
+
+# Mend the last hold misses on the extracted routing
+# Routing the schedule's nets again moves the registers under them by a few
+# ps, which can leave a hold path short at the fast corner (a scan input
+# 4.1 ps short in one run). The routing is extracted again, and each register
+# input within 2 ps of a hold miss at the fast corner gets a delay buffer
+# beside it, if its setup at the slow corner keeps 40 ps after it.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+}
+set hold_pins {}
+foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 -slack_max 2] {
+    set pin [get_property $path endpoint]
+    set name [get_full_name $pin]
+    set slack [get_property $path slack]
+    if {[get_property $pin is_port]} {
+        puts [format "eco: hold %-50s %+5.1f ps, a port, left" $name $slack]
+        continue
+    }
+    set setup [find_timing_paths -path_delay max -scene slow -to $pin -group_path_count 1]
+    set setup_slack [expr {[llength $setup] ? [get_property [lindex $setup 0] slack] : 1e9}]
+    if {$setup_slack < 40} {
+        puts [format "eco: hold %-50s %+5.1f ps, setup %.1f ps, left" $name $slack $setup_slack]
+        continue
+    }
+    set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin lib_pin_name]]
+    if {$iterm eq "NULL" || [[$iterm getNet] isDoNotTouch]} {
+        puts [format "eco: hold %-50s %+5.1f ps, on a kept net, left" $name $slack]
+        continue
+    }
+    lappend hold_pins [list $pin $slack $setup_slack]
+}
+set hold_buffers {}
+set index 0
+foreach entry $hold_pins {
+    lassign $entry pin slack setup_slack
+    set inst [$block findInst [get_full_name [get_property $pin instance]]]
+    set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
+                    -buffer_name hold_eco_$index -net_name hold_eco_net_$index -location $location]
+    lappend hold_buffers [$block findInst [buffer_name_of $buffer]]
+    puts [format "eco: hold %-50s %+5.1f ps, setup %.1f ps, delay buffer hold_eco_%d" [get_full_name $pin] $slack $setup_slack $index]
+    incr index
+}
+if {[llength $hold_buffers]} {
+    global_route -start_incremental -allow_congestion
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $hold_buffers $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    set touched {}
+    foreach inst $hold_buffers {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
+}
+puts "eco: [llength $hold_buffers] hold delay buffers"
 
 # Fill and connect the supplies again
 filler_placement [dict keys $fillers]
