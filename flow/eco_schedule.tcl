@@ -325,6 +325,88 @@ write_spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
 }
+
+# Pins that get a buffer ahead of them, each with a location and a cell
+set eco_inserts {}
+
+# Repeat the long scan enable nets
+# The SDC holds scan_en, so repair never saw the slew of its tree. With the
+# case analysis lifted and a limit of 280 ps (sign-off's is 320 ps; its
+# extraction read 359 where this one read 373), each net of the tree whose
+# loads exceed the limit at the slow corner gets a buffer halfway between its
+# driver and those loads.
+unset_case_analysis [get_ports scan_en]
+set_max_transition 280 [current_design]
+with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1 -scene slow}
+set slew_loads {}
+foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
+        continue
+    }
+    # Ports have slew limits of their own and are left to the port buffers
+    set pin [get_pins -quiet $name]
+    if {![llength $pin] || [get_property $pin direction] ne "input"} {
+        continue
+    }
+    # Only the tree's own nets: logic after scan_en has other inputs, and
+    # with scan_en held its slew comes from them
+    set net [get_name [get_nets -of_objects $pin]]
+    if {![string match scan_en_tree* $net]} {
+        continue
+    }
+    dict lappend slew_loads $net [list $pin $slew]
+}
+set_case_analysis 0 [get_ports scan_en]
+dict for {net loads} $slew_loads {
+    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+    set box [[$block findInst [get_full_name [get_property $driver instance]]] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set lx 0.0
+    set ly 0.0
+    foreach load $loads {
+        set box [[$block findInst [get_full_name [get_property [lindex $load 0] instance]]] getBBox]
+        set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $loads]}]
+        set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $loads]}]
+    }
+    lappend eco_inserts [list [lmap load $loads {lindex $load 0}] [list [expr {($x + $lx) / 2}] [expr {($y + $ly) / 2}]] \
+                            BUFx8_ASAP7_75t_R slew "slew [join [lmap load $loads {format %.1f [lindex $load 1]}] {, }] ps on $net"]
+}
+
+# Delay each scan input port's path by one more buffer
+# In mode shift the scan inputs count from the mean scan_clk arrival, and
+# sign-off's extraction put that mean 4.5 ps earlier and the first flop of a
+# chain 4.7 ps later than this one: scan_in[1] missed hold by 6.2 ps at FF
+# where the flow read +1.9. Each chain's first scan input, behind the hold
+# buffers that repair put on the port's path, gets one more buffer (about
+# 15 ps at FF); the path has a 400 ps bound in mode func and 3 ns in mode
+# shift.
+foreach port [get_ports scan_in*] {
+    set net [get_nets -of_objects $port]
+    set first ""
+    for {set depth 0} {$depth < 16 && $first eq ""} {incr depth} {
+        set next ""
+        foreach load [get_pins -of_objects $net -filter "direction == input"] {
+            set cell [get_property [get_property $load instance] ref_name]
+            if {[get_property $load lib_pin_name] eq "SI"} {
+                set first $load
+            } elseif {[string match BUF* $cell] && $next eq ""} {
+                set next [get_nets -of_objects [get_pins [get_full_name [get_property $load instance]]/Y]]
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set net $next
+    }
+    if {$first eq ""} {
+        error "eco: no scan input reached from [get_full_name $port]"
+    }
+    set box [[$block findInst [get_full_name [get_property $first instance]]] getBBox]
+    lappend eco_inserts [list [list $first] [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+                            BUFx4_ASAP7_75t_R scan_in "[get_full_name $port] to [get_full_name $first]"]
+}
+
 set hold_pins {}
 foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 -slack_max 2] {
     set pin [get_property $path endpoint]
@@ -347,16 +429,55 @@ foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 20
     }
     lappend hold_pins [list $pin $slack $setup_slack]
 }
-set hold_buffers {}
-set index 0
 foreach entry $hold_pins {
     lassign $entry pin slack setup_slack
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
-    set buffer [insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [list $pin] \
-                    -buffer_name hold_eco_$index -net_name hold_eco_net_$index -location $location]
-    lappend hold_buffers [$block findInst [buffer_name_of $buffer]]
-    puts [format "eco: hold %-50s %+5.1f ps, setup %.1f ps, delay buffer hold_eco_%d" [get_full_name $pin] $slack $setup_slack $index]
+    lappend eco_inserts [list [list $pin] $location BUFx2_ASAP7_75t_L hold \
+                            [format "%s %+.1f ps, setup %.1f ps" [get_full_name $pin] $slack $setup_slack]]
+}
+
+# Insert the buffers
+# A kept net and its driver are freed while a buffer goes in, and the buffer
+# and its new net are kept after.
+set hold_buffers {}
+set index 0
+foreach entry $eco_inserts {
+    lassign $entry pins location cell kind what
+    set net [[$block findInst [get_full_name [get_property [lindex $pins 0] instance]]] findITerm [get_property [lindex $pins 0] lib_pin_name]]
+    set net [$net getNet]
+    set kept [$net isDoNotTouch]
+    set driver [$net getFirstOutput]
+    set driver_kept 0
+    if {$driver ne "NULL"} {
+        set driver_kept [[$driver getInst] isDoNotTouch]
+        [$driver getInst] setDoNotTouch 0
+    }
+    $net setDoNotTouch 0
+    set load_kept {}
+    foreach pin $pins {
+        set load [$block findInst [get_full_name [get_property $pin instance]]]
+        if {[$load isDoNotTouch]} {
+            $load setDoNotTouch 0
+            lappend load_kept $load
+        }
+    }
+    set buffer [insert_buffer -buffer_cell $cell -load_pins $pins \
+                    -buffer_name ${kind}_eco_$index -net_name ${kind}_eco_net_$index -location $location]
+    set inst [$block findInst [buffer_name_of $buffer]]
+    foreach load $load_kept {
+        $load setDoNotTouch 1
+    }
+    $net setDoNotTouch $kept
+    if {$driver ne "NULL"} {
+        [$driver getInst] setDoNotTouch $driver_kept
+    }
+    if {$kept} {
+        $inst setDoNotTouch 1
+        [[$inst findITerm Y] getNet] setDoNotTouch 1
+    }
+    lappend hold_buffers $inst
+    puts "eco: $kind [$inst getName] $cell: $what"
     incr index
 }
 if {[llength $hold_buffers]} {
@@ -390,7 +511,7 @@ if {[llength $hold_buffers]} {
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
 }
-puts "eco: [llength $hold_buffers] hold delay buffers"
+puts "eco: [llength $hold_buffers] buffers for slew, scan inputs and hold"
 
 # Fill and connect the supplies again
 filler_placement [dict keys $fillers]
