@@ -236,11 +236,13 @@ check-floorplan: $(BUILD)/place.done
 check-floorplan-fail: $(BUILD)/place.done
 	WORK=$(BUILD)/tests/floorplan_flipped_macro tests/cases/floorplan_flipped_macro/run.sh $(BUILD)/floorplan.def $(BUILD)/place.def
 
-scan-shift: $(BUILD)/place.v
-	SIM="$(SIM)" scripts/scan_shift.sh $(BUILD)/place.v $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/scan_shift
+# Both run on the final netlist, with the hold and schedule buffers of the
+# last stages.
+scan-shift: $(BUILD)/final.done
+	SIM="$(SIM)" scripts/scan_shift.sh $(BUILD)/final.v $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/scan_shift
 
-scan-shift-fail: $(BUILD)/place.v
-	SIM="$(SIM)" WORK=$(BUILD)/tests/scan_shift_broken tests/cases/scan_shift_broken/run.sh $(BUILD)/place.v $(FLOW_RESULTS)/scan_chains.txt
+scan-shift-fail: $(BUILD)/final.done
+	SIM="$(SIM)" WORK=$(BUILD)/tests/scan_shift_broken tests/cases/scan_shift_broken/run.sh $(BUILD)/final.v $(FLOW_RESULTS)/scan_chains.txt
 
 # Sign-off groups that CI runs
 .PHONY: signoff-function signoff-early test

@@ -2,8 +2,8 @@
 # Scan shift simulation on a broken chain
 set -eu
 
-netlist=${1:-build/pfe/place.v}
-chains=${2:-build/pfe/flow/results/asap7/pfe/base/scan_chains.txt}
+netlist=${1:-build/final.v}
+chains=${2:-build/flow/results/asap7/pfe/base/scan_chains.txt}
 work=${WORK:-build/tests/scan_shift_broken}
 mkdir -p "$work"
 
