@@ -22,7 +22,9 @@ set se_root_master BUFx12f_ASAP7_75t_R
 # Find the port's net, with a buffer of its own beside the pin
 # The port is held by case analysis, so the port buffering skipped it and the
 # port net drives the sinks. A buffer is added beside the pin; it feeds the
-# root, and the port net then holds that buffer alone.
+# root, and the port net, which keeps the port's name, then holds that buffer
+# alone (a netlist read from the layout takes the net named as a port for the
+# port's net).
 set se_port [$block findBTerm scan_en]
 if {$se_port eq "NULL" || [$se_port getNet] eq "NULL"} {
   error "scan enable tree: port scan_en has no net"
@@ -38,9 +40,18 @@ if {[llength $se_port_loads] == 1 && [string match BUF* [[[[lindex $se_port_load
   }
   set se_port_net NULL
 } else {
-  set se_port_net [odb::dbNet_create $block scan_en_port_net]
-  $se_port disconnect
-  $se_port connect $se_port_net
+  # The port keeps its own net, named as the port, and the sinks move to a
+  # new trunk behind the buffer
+  set se_port_net $se_trunk
+  set se_trunk [odb::dbNet_create $block scan_en_tree_trunk]
+  foreach iterm $se_port_loads {
+    set inst [$iterm getInst]
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $se_trunk
+    $inst setDoNotTouch $kept
+  }
   set se_port_buffer [odb::dbInst_create $block [$db findMaster BUFx4f_ASAP7_75t_R] scan_en_port_buffer]
   [$se_port_buffer findITerm A] connect $se_port_net
   [$se_port_buffer findITerm Y] connect $se_trunk
