@@ -22,3 +22,6 @@ route-03,RTL timing fixes,routed with fill (setup margin 10 ps after global rout
 route-04,RTL timing fixes,routed with synchronizers together and scan_out buffers; schedule ECO resizing,118202,12.6,97.6,15.0,0,-0.1,4 gcell edges,0,,,route-04.rst
 route-05,RTL timing fixes,routed without hold repair after placement; ECO with delay buffers,116802,14.7,89.5,16.4,0,5.9,5 gcell edges,0,,,route-05.rst
 route-06,RTL timing fixes (commit 74efe2c flow),routed with ECO and final; sign-off slack,118206,20.3,97.6,15.0,0,4.0,4 gcell edges,0,,,route-06.rst
+route-07,RTL timing fixes,routed with the scan enable tree and every buffered port net kept; mode shift hold failed,121068,27.6,30.4,6.3,0,3.5,,0,,,route-07.rst
+eco-01,RTL timing fixes,schedule ECO trials on one routed database (tap moves kept; tree resizing dropped),,,,,,,,,,,eco-01.rst
+route-08,RTL timing fixes (commit 5527df4 flow),routed with the electrical fixes and the ECO; whole sign-off run FAIL on electrical alone,117513,20.0,62.5,6.9,0,5.8,,0,,,route-08.rst
