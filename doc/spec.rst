@@ -462,7 +462,9 @@ their pins leave the clock net. Afterwards each SRAM clock pin gets a buffer of 
 own beside the macro, and each cluster of loop flops within 25 um one buffer, driven
 from the tree net whose arrival comes nearest the offset. The offsets count from the
 mean arrival of ``clk_core`` at its registers at the slow corner, and each must be
-met within 15 ps there.
+met within 15 ps there. After routing, an ECO on the extracted wiring resizes a
+group's buffer, adds a delay buffer after an early one, or moves a late one that no
+size mends to an earlier tree net within 150 um, and then routes those nets again.
 
 =============== ======= ==========================================================
 Group           Offset  Reason
@@ -538,13 +540,13 @@ where the nearest M8 strap of the net lies beyond the last row, and straps of M7
 and M9 at a 5.4 um pitch would give that region about a third more margin.
 
 The achieved arrivals below are offsets from the mean ``clk_core`` arrival at its
-registers, measured on the extracted routing of run route-06 by the project's clock
+registers, measured on the extracted routing of run route-08 by the project's clock
 check (``make check-clocks``). Only the slow corner is judged. At the fast corner
 the whole tree is faster, so the offsets shrink with it.
 
 =============== ======= ============================== ==============================
 Group           Offset  Achieved at SS (worst error)   Achieved at FF
 =============== ======= ============================== ==============================
-SRAM clock pins -60 ps  -69.5 to -56.8 ps (9.5 ps)     -48.5 to -33.1 ps
-Loop flops      -10 ps  -19.7 to -9.0 ps (9.7 ps)      -17.1 to +11.3 ps
+SRAM clock pins -60 ps  -72.0 to -52.6 ps (12.0 ps)    -55.5 to -27.5 ps
+Loop flops      -10 ps  -16.1 to -2.7 ps (7.3 ps)      -9.4 to +5.5 ps
 =============== ======= ============================== ==============================

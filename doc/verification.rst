@@ -66,7 +66,7 @@ Bench, twelve runs           all pass in Verilator and in the four-state simulat
 Sustained intake             38.381 GB/s against 38.362 (0.999 of 51.2 x 6/8)
 Payload rate                 38.157 GB/s
 Coverage                     passes the 90% bars on lines and branches
-Mutants                      passes the bars (26 of 30 and 14 of 20)
+Mutants                      passes the bars (28 of 30 and 17 of 20, route-08 run)
 ============================ ==========================================================
 
 Surviving mutants
@@ -103,3 +103,16 @@ Weaknesses
 * A W1C write of DONE in the very cycle in which the DONE event arrives cannot be
   aligned from the ports, so it is not tested.
 * An end-of-stream header without ``in_last`` is not tested.
+* ``pfe_parity`` reads ``busy``, ``job_page`` and ``job_pair`` at ``read_index``
+  in the read-ready term (the ``read_ready`` assignment), a 2-bit index into
+  three entries. Index 3 never occurs in the bench runs, and the simulation
+  would give x there while the netlist gives some value. The reference writer
+  of the equivalence flow reports these reads, and the equivalence check treats
+  such an x of the RTL as any value (``golden_x: dont_care``; see tools/README.rst),
+  so the proof says nothing about the design's behaviour at index 3. The
+  register's updates (0 at reset and restart, then 0, 1, 2 and back to 0) keep
+  it out of 3. The RTL's own assertion that ``read_index`` equals
+  ``pair_slot(read_pair)`` (pair modulo 3) whenever the read is no trailer
+  holds in every bench run, which keeps the index below 3 wherever these reads
+  count; this is a simulation check, not a proof. The RTL is frozen, and the
+  read is left as it is.

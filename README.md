@@ -13,15 +13,16 @@ built for 1.40 GHz at the slow corner.
 ## Status
 
 The design is **not signed off**. The RTL, bench, constraints and flow are complete
-at full size (six slots, 16 SRAMs, 118,206 placed cells), and the flow reaches GDS
-with no router violation. The first whole sign-off run (on the route-02 layout)
-passed lock, size, design, bench, coverage, rtl, equiv, gatesim, grid, placement,
-macros, lvs, power, ir, routing, parasitics, corners, clocks, sdc, constrained and
-exceptions, and DRC in a run of its own; it failed structure and crossings on
-settings that the configuration now holds (not yet run again), and failed
-electrical and slack. On the newer route-06 layout sign-off's slack check passes
-and electrical still fails. The
-open items are listed below and in `signoff/pending`.
+at full size (six slots, 16 SRAMs, 117,513 cells in the final layout), and the flow
+reaches GDS with no router violation. The whole sign-off run on the route-08 layout
+(flow of commit `5527df4`, RTL of `1a9c004`) passed 27 checks, among them slack in
+both modes at SS, TT and FF, clocks, crossings, structure, equiv, rtl, gatesim,
+lvs, drc, ir, power, coverage and mutants, and failed one: electrical, on two
+inputs of the scan enable tree (364 and 335 ps of slew against 320 ps at SS). That
+item is open in `signoff/pending`. The run had the open list empty, so its verdict
+reads SIGNOFF FAIL; with the row it would read SIGNOFF OPEN. Every target that the
+project measures itself is met, and the equivalence checker proves the final
+netlist equal to the RTL.
 
 **RTL freeze:** the RTL is frozen at commit `1a9c004`. The outline at 62% starting
 utilization is a core of 344.034 by 270.000 um inside a die of 348.354 by 274.320 um
@@ -30,40 +31,41 @@ change needs a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures come from run route-06 (flow of commit `74efe2c`, RTL of `1a9c004`) unless
-the run column says otherwise; runs/ holds each run's record.
+Figures come from run route-08 (flow of commit `5527df4`, RTL of `1a9c004`): the
+whole sign-off run and the project's own checks on its final files. runs/ holds
+each run's record, and runs/signoff.csv the figures that sign-off recorded.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core 1.40 GHz, setup at SS | slack >= 0 | +20.3 ps (flow), sign-off slack PASS | route-06 |
-| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +15.0 ps, +97.6 ps | route-06 |
-| Hold at FF with 5% OCV | slack >= 0 | +4.0 ps | route-06 |
-| Insertion delay, clk_core / clk_fab | <= 380 ps | 325.8 / 298.1 ps | route-06 |
-| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 49.7 / 15.2 / 8.0 ps | route-06 |
-| SRAM clock pins at -60 ps | within 15 ps at SS | -69.5 to -56.8 ps (9.5 ps) | route-06 |
-| Loop flops at -10 ps | within 15 ps at SS | -19.7 to -9.0 ps (9.7 ps) | route-06 |
-| Hold buffers | < 7% of cell area | 4.93% | route-06 |
-| SLVT cells | <= 32% | 9.70% | route-06 |
-| Starting utilization | 62% | 61.69% | route-06 |
-| Aspect ratio | 1:1 to 1.3:1 | 1.274 | route-06 |
-| Signal layers | M1 to M7, M8/M9 power only | as required | route-06 |
-| Static IR drop | <= 3% per rail | VDD 2.50%, VSS 2.20% | route-02 |
+| clk_core 1.40 GHz, setup at SS | slack >= 0 | +20.0 ps (flow), sign-off slack PASS (worst setup +6.8 ps over all clocks) | route-08 |
+| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +6.9 ps, +62.5 ps (flow) | route-08 |
+| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +5.8 / +6.2 ps (flow), sign-off +2.0 ps | route-08 |
+| Insertion delay, clk_core / clk_fab | <= 380 ps | 350.0 / 315.7 ps | route-08 |
+| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 55.0 / 19.9 / 4.9 ps | route-08 |
+| SRAM clock pins at -60 ps | within 15 ps at SS | -72.0 to -52.6 ps (12.0 ps) | route-08 |
+| Loop flops at -10 ps | within 15 ps at SS | -16.1 to -2.7 ps (7.3 ps) | route-08 |
+| Hold buffers | < 7% of cell area | 4.88% | route-08 |
+| SLVT cells | <= 32% | 8.46% | route-08 |
+| Starting utilization | 62% | 61.69% | route-08 |
+| Aspect ratio | 1:1 to 1.3:1 | 1.274 | route-08 |
+| Signal layers | M1 to M7, M8/M9 power only | as required | route-08 |
+| Static IR drop | <= 3% per rail | VDD 2.89%, VSS 2.59% | route-08 |
+| Slew | <= 320 ps | 2 scan enable tree pins at 364 and 335 ps (open) | route-08 |
 | Sustained intake | >= 0.999 x 51.2 x 6/8 GB/s | 38.381 GB/s (0.9995) | bench workload |
-| Synthesized cells | <= 246,000 (1.5 x 164,000) | 89,320 | synth-04 |
-| Router violations | 0 | 0 | route-06 |
-| DRC, LVS | no class beyond stock / clean | DRC PASS (196 of 980 windows), LVS PASS | route-02 |
-| Equivalence | proved | sign-off equiv and rtl PASS; the equivalence checker gives no answer (open) | route-02 |
-| Scan | 16 chains, full scan | 16 chains, shift simulation PASS | route-06 |
+| Synthesized cells | <= 246,000 (1.5 x 164,000) | 89,304 (sign-off count) | route-08 |
+| Router violations | 0 | 0 | route-08 |
+| DRC, LVS | no class beyond stock / clean | DRC PASS (196 of 980 windows), LVS PASS | route-08 |
+| Equivalence | proved | sign-off equiv and rtl PASS; the equivalence checker proves the final netlist equal (27 s) | route-08 |
+| Scan | 16 chains, full scan | 16 chains, shift simulation of the final netlist PASS | route-08 |
 
 ## Open items
 
 | Item | Figure and cause |
 |---|---|
-| electrical, slew | 288 scan-enable pins over 320 ps at SS (worst 751 ps): a chain of small inverters that repair left on the scan_en net |
-| electrical, port buffers | eg_ready: repair moved two gates of the egress port onto the port net beside its buffer |
-| record | no whole run has finished on the final layout, so runs/signoff.csv is empty |
-| equiv (own) | the equivalence checker gives no answer (exit 2) within its budget; sign-off's equiv and rtl checks pass |
-| mutants | the bars pass; five survivors remain, each unreachable from the ports or a long counter (doc/verification.rst) |
+| electrical, slew | 2 scan enable tree inputs over 320 ps at SS (364 and 335 ps; 327 ps at TT): a third-level tree net spans half the die on ten loads, and one repeater halfway is not enough. A tree with a smaller fanout at its upper levels is the next step (runs/route-08.rst) |
+| sign-off verdict | the whole run on route-08 read SIGNOFF FAIL because the open list was empty during it; no whole run has yet ended SIGNOFF PASS |
+| equivalence claim | the check takes an x of the RTL as any value: three reads in pfe_parity past their three entries give x in simulation (doc/verification.rst, Weaknesses) |
+| mutants | the bars pass; the survivors are listed with their reasons in doc/verification.rst |
 
 ## Using the repository
 
