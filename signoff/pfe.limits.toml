@@ -85,3 +85,9 @@ load_ff = 4.0
 figure = "intake_share"
 value = "bench_intake_gbps * (bench_slots + 2) / (51.2 * bench_slots)"
 min = 0.999
+
+# outline fixed at RTL freeze: 62% starting utilization gives a die of 348.354 x 274.320 um
+[[goal]]
+figure = "die_area_um2"
+min = 95560.0
+max = 95561.0
