@@ -143,6 +143,7 @@ module pfe_parity #(
   logic [7:0]   read_pair;
   logic         read_trailer;
   logic [1:0]   read_index;
+  logic         read_match;
   logic         read_ready;
   logic         read_slot;
   logic [2:0]   read_tag;
@@ -356,9 +357,17 @@ module pfe_parity #(
   assign read_trailer = (read_pair == TRAILER_PAIR);
   assign read_slot = (read_page == 3'd2);
   assign read_tag = read_trailer ? TAG_TRAILER : {1'b0, read_index};
+  // The accumulator of the read's pair, selected by a decode: read_index only counts
+  // 0 to 2 (asserted below), and an index past the last accumulator matches nothing.
+  always_comb begin
+    read_match = 1'b0;
+    for (int k = 0; k < ACCS; k++)
+      if (read_index == 2'(k))
+        read_match = busy[k] & (job_page[k] == read_page) & (job_pair[k] == read_pair);
+  end
   assign read_ready = read_valid & (read_trailer
                     ? (trailer_armed & (trailer_page == read_page))
-                    : (busy[read_index] & (job_page[read_index] == read_page) & (job_pair[read_index] == read_pair)));
+                    : read_match);
 
   assign slot_grant = slot_req & pr_gnt0 & (pr_gnt1 | ~slot_both);
   assign channel_free = ~slot_req | slot_grant;
