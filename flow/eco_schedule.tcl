@@ -283,7 +283,11 @@ if {[llength $resized]} {
         $inst setPlacementStatus PLACED
     }
 
-    # Drop the wires of every net on a resized buffer
+    # Drop the wires of every net on a resized buffer but its tree net
+    # The tree net feeds many other buffers, and routed anew from scratch it
+    # took other branches with it (up to 70 ps later at some registers in one
+    # run). Its wires stay, and the incremental routing joins them to the new
+    # input pin.
     set touched {}
     foreach inst $resized {
         if {[$inst getLocation] ne [dict get $places [$inst getName]]} {
@@ -291,9 +295,13 @@ if {[llength $resized]} {
         }
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
             }
+            if {[$iterm isInputSignal] && ![dict exists $retapped_nets [$net getName]]} {
+                continue
+            }
+            dict set touched [$net getName] $net
         }
     }
     if {[dict size $retapped_nets]} {
@@ -318,8 +326,9 @@ if {[llength $resized]} {
 # Routing the schedule's nets again moves the registers under them by a few
 # ps, which can leave a hold path short at the fast corner (a scan input
 # 4.1 ps short in one run). The routing is extracted again, and each register
-# input within 2 ps of a hold miss at the fast corner gets a delay buffer
-# beside it, if its setup at the slow corner keeps 40 ps after it.
+# input within 6 ps of a hold miss at the fast corner gets a delay buffer
+# beside it, if its setup at the slow corner keeps 40 ps after it. Sign-off's
+# extraction read hold about 4 ps worse than this one on route-08.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF)
 foreach corner {slow fast} {
@@ -329,49 +338,11 @@ foreach corner {slow fast} {
 # Pins that get a buffer ahead of them, each with a location and a cell
 set eco_inserts {}
 
-# Repeat the long scan enable nets
-# The SDC holds scan_en, so repair never saw the slew of its tree. With the
-# case analysis lifted and a limit of 280 ps (sign-off's is 320 ps; its
-# extraction read 359 where this one read 373), each net of the tree whose
-# loads exceed the limit at the slow corner gets a buffer halfway between its
-# driver and those loads.
-unset_case_analysis [get_ports scan_en]
-set_max_transition 280 [current_design]
-with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1 -scene slow}
-set slew_loads {}
-foreach line [split $slew_report "\n"] {
-    if {![regexp {^(\S+)\s+[-0-9.]+\s+([-0-9.]+)\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name slew]} {
-        continue
-    }
-    # Ports have slew limits of their own and are left to the port buffers
-    set pin [get_pins -quiet $name]
-    if {![llength $pin] || [get_property $pin direction] ne "input"} {
-        continue
-    }
-    # Only the tree's own nets: logic after scan_en has other inputs, and
-    # with scan_en held its slew comes from them
-    set net [get_name [get_nets -of_objects $pin]]
-    if {![string match scan_en_tree* $net]} {
-        continue
-    }
-    dict lappend slew_loads $net [list $pin $slew]
-}
-set_case_analysis 0 [get_ports scan_en]
-dict for {net loads} $slew_loads {
-    set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-    set box [[$block findInst [get_full_name [get_property $driver instance]]] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-    set lx 0.0
-    set ly 0.0
-    foreach load $loads {
-        set box [[$block findInst [get_full_name [get_property [lindex $load 0] instance]]] getBBox]
-        set lx [expr {$lx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu / [llength $loads]}]
-        set ly [expr {$ly + ([$box yMin] + [$box yMax]) / 2.0 / $dbu / [llength $loads]}]
-    }
-    lappend eco_inserts [list [lmap load $loads {lindex $load 0}] [list [expr {($x + $lx) / 2}] [expr {($y + $ly) / 2}]] \
-                            BUFx8_ASAP7_75t_R slew "slew [join [lmap load $loads {format %.1f [lindex $load 1]}] {, }] ps on $net"]
-}
+# Check the scan enable tree on the extracted wiring
+# On route-08 sign-off's extraction read 359 ps where this one read 373, so
+# the limit stays 40 ps under sign-off's 320 ps.
+set ::env(ENABLE_TREE_SLEW_LIMIT) 280
+source [file join [file dirname [info script]] check_enable_tree.tcl]
 
 # Delay each scan input port's path by one more buffer
 # In mode shift the scan inputs count from the mean scan_clk arrival, and
@@ -408,7 +379,7 @@ foreach port [get_ports scan_in*] {
 }
 
 set hold_pins {}
-foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 -slack_max 2] {
+foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 -endpoint_path_count 1 -slack_max 6] {
     set pin [get_property $path endpoint]
     set name [get_full_name $pin]
     set slack [get_property $path slack]
@@ -511,7 +482,7 @@ if {[llength $hold_buffers]} {
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
 }
-puts "eco: [llength $hold_buffers] buffers for slew, scan inputs and hold"
+puts "eco: [llength $hold_buffers] buffers for scan inputs and hold"
 
 # Fill and connect the supplies again
 filler_placement [dict keys $fillers]
