@@ -40,8 +40,8 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/columns.tcl flow/pins.tcl flow/macros.t
                      flow/post_floorplan.tcl $(wildcard flow/scan/swap.tcl)
 PLACE_SCRIPTS := flow/place.mk flow/post_global_place.tcl flow/scan/enable_tree.tcl flow/synchronizers.tcl flow/report_place.tcl $(wildcard flow/scan/stitch.tcl)
 CTS_SCRIPTS := flow/cts.mk flow/skew_schedule.tcl flow/clock_arrival.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_mode.tcl
-ROUTE_SCRIPTS := flow/route.mk flow/pre_global_route.tcl flow/shift_mode.tcl
-ECO_SCRIPTS := flow/eco_schedule.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_FUNC)
+ROUTE_SCRIPTS := flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/check_enable_tree.tcl flow/shift_mode.tcl
+ECO_SCRIPTS := flow/eco_schedule.tcl flow/check_enable_tree.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_FUNC)
 FINAL_SCRIPTS := flow/final.mk flow/pre_final_report.tcl
 REPORT_SCRIPTS := flow/report_timing.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_SHIFT)
 
