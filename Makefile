@@ -223,7 +223,7 @@ $(BUILD)/place.v: $(BUILD)/place.done
 	DATABASE=$(BUILD)/place.odb NETLIST=$@ $(pnr_script) flow/write_netlist.tcl
 
 # Checks of the placed design, each with its test on a bad input
-.PHONY: check-place check-place-fail check-floorplan check-floorplan-fail scan-shift scan-shift-fail
+.PHONY: check-place check-place-fail check-floorplan check-floorplan-fail scan-shift scan-shift-fail parity-check parity-check-fail
 check-place: $(BUILD)/place.done
 	DATABASE=$(BUILD)/place.odb $(pnr_script) flow/check_place.tcl 2>&1 | grep '^check:'; test $${PIPESTATUS[0]} -eq 0
 
@@ -240,6 +240,14 @@ check-floorplan-fail: $(BUILD)/place.done
 # last stages.
 scan-shift: $(BUILD)/final.done
 	SIM="$(SIM)" scripts/scan_shift.sh $(BUILD)/final.v $(FLOW_RESULTS)/scan_chains.txt $(BUILD)/scan_shift
+
+# Parity read and write spacing in every bench run, and its test on an RTL
+# copy whose reads come too early
+parity-check:
+	SIM="$(SIM)" scripts/parity_check.sh rtl $(BUILD)/parity_check
+
+parity-check-fail:
+	SIM="$(SIM)" WORK=$(BUILD)/tests/parity_read_hazard tests/cases/parity_read_hazard/run.sh rtl
 
 scan-shift-fail: $(BUILD)/final.done
 	SIM="$(SIM)" WORK=$(BUILD)/tests/scan_shift_broken tests/cases/scan_shift_broken/run.sh $(BUILD)/final.v $(FLOW_RESULTS)/scan_chains.txt
@@ -265,7 +273,7 @@ equiv-open: $(BUILD)/final.done
 	scripts/open_item.sh equiv $(MAKE) --no-print-directory equiv EQUIV_WALL_S=1800
 
 # The test command of CI
-test: signoff-function place check-place check-place-fail check-floorplan check-floorplan-fail \
+test: signoff-function parity-check parity-check-fail place check-place check-place-fail check-floorplan check-floorplan-fail \
       scan-shift scan-shift-fail signoff-early open-item-fail final signoff-layout equiv-open
 
 # Layout picture of the README, drawn by OpenROAD's viewer without a display

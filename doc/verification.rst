@@ -53,6 +53,16 @@ rebuild      one data page rebuilt from the parity page and the other pages
 
 Every reset is applied for exactly the minimum length of 24 ns.
 
+The parity spacing check (``tb/pfe_parity_check.sv``) is bound into ``pfe_parity``
+when the bench is built with it on the RTL. In every run it fails a parity read of an
+address whose read-modify-write is still open, or that comes within the 4-cycle turn
+of the address's last write, and prints the fewest cycles seen between writes of one
+pair and from a write to the next read (see the specification, Parity). Sign-off
+builds the bench without it, because the bench may reach only the ports and also
+runs on netlists. ``make parity-check`` runs every bench test with it, and ``make
+parity-check-fail`` (``tests/cases/parity_read_hazard``) shows it failing on an RTL
+copy that reads the pair before its own. CI runs both.
+
 Results
 -------
 
@@ -103,16 +113,12 @@ Weaknesses
 * A W1C write of DONE in the very cycle in which the DONE event arrives cannot be
   aligned from the ports, so it is not tested.
 * An end-of-stream header without ``in_last`` is not tested.
-* ``pfe_parity`` reads ``busy``, ``job_page`` and ``job_pair`` at ``read_index``
-  in the read-ready term (the ``read_ready`` assignment), a 2-bit index into
-  three entries. Index 3 never occurs in the bench runs, and the simulation
-  would give x there while the netlist gives some value. The reference writer
-  of the equivalence flow reports these reads, and the equivalence check treats
-  such an x of the RTL as any value (``golden_x: dont_care``; see tools/README.rst),
-  so the proof says nothing about the design's behaviour at index 3. The
-  register's updates (0 at reset and restart, then 0, 1, 2 and back to 0) keep
-  it out of 3. The RTL's own assertion that ``read_index`` equals
-  ``pair_slot(read_pair)`` (pair modulo 3) whenever the read is no trailer
-  holds in every bench run, which keeps the index below 3 wherever these reads
-  count; this is a simulation check, not a proof. The RTL is frozen, and the
-  read is left as it is.
+* The parity read-modify-write turn is 6 to 7 cycles at the full row rate, from the
+  read at the macro pins to the write, against the 4 cycles of the statement of
+  work (specification, Parity). The spacing check shows that no read meets an open
+  read-modify-write, so the longer turn costs no forwarding, but the figure is not
+  met.
+* The spacing check's branch for a read that meets a still pending write has not
+  been seen failing: the planted fault and the threshold test both fail through
+  the turn check. Its bounds are derived from the RTL and seen in simulation at six
+  slots, not proved.
