@@ -13,7 +13,8 @@
 #   make test        the function checks, the checks of the placed design, the flow
 #                    through routing with its sign-off checks, and equivalence, as
 #                    CI runs them
-#   make signoff     the whole sign-off run and the own measurements
+#   make signoff     the whole sign-off run, the own measurements, scan shift,
+#                    equivalence and the hand-off views; fails unless all pass
 #
 # Each stage keeps a hash of its inputs in build/STAGE.inputs and runs again
 # only when that hash changes, so an edit reruns the stage it touches and those
@@ -281,11 +282,22 @@ test: signoff-function parity-check parity-check-fail place check-place check-pl
 picture: $(BUILD)/final.done
 	DEF=$(BUILD)/final.def PICTURE=doc/layout.png QT_QPA_PLATFORM=offscreen openroad -exit -no_init scripts/layout_picture.tcl
 
-# The whole sign-off, from a clean checkout to GDS, and the own scripts
+# Floorplan picture of the README, with the cells coloured by unit
+# Highlighting works only with the viewer's window, so OpenROAD starts it on
+# the offscreen platform. The colours are then reduced to keep the file small.
+.PHONY: floorplan-picture
+floorplan-picture: $(BUILD)/final.done
+	DEF=$(BUILD)/final.def PICTURE=doc/floorplan.png QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init scripts/floorplan_picture.tcl
+	magick doc/floorplan.png -colors 24 doc/floorplan.png
+
+# The whole sign-off, from a clean checkout to GDS, and the own checks
+# Every part runs, and the target fails unless sign-off's verdict is SIGNOFF
+# PASS and each own part passes. The sign-off run records its figures in
+# runs/signoff.csv. SIGNOFF_COMMAND replaces the sign-off run.
+SIGNOFF_COMMAND ?= signoff run signoff/pfe.toml -j 4 --record
 signoff: final
-	-signoff run signoff/pfe.toml -j 4
-	$(MAKE) --no-print-directory -k measure scan-shift handoff
-	scripts/open_item.sh equiv $(MAKE) --no-print-directory equiv EQUIV_WALL_S=1800
+	SIGNOFF_COMMAND="$(SIGNOFF_COMMAND)" MAKE_COMMAND="$(MAKE) --no-print-directory THREADS=$(THREADS)" \
+	  LOGS=$(BUILD)/signoff-all scripts/signoff_all.sh
 
 # Measurements of the targets that sign-off does not judge
 # Each runs on what is already built, the layout ones on the newest database of
