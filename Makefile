@@ -202,22 +202,33 @@ $(BUILD)/final.done: $(BUILD)/final.inputs
 # Each corner has a session of its own, because with both loaded the fast
 # view takes the slow clock-to-output. The timing models are written from a
 # copy of the mode func constraints without set_driving_cell, which would
-# otherwise add the input driver's delay to every arc.
+# otherwise add the input driver's delay to every arc. Each session also
+# records the flat timing of the ports, against which the read back compares
+# the models.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_SDC := $(HANDOFF)/check/model_func.sdc
+.PHONY: handoff-fail
 handoff: $(BUILD)/final.done
 	@echo "handoff: views of $(BUILD)/final.odb in $(HANDOFF)"
 	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF)/check
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
 	cp $(SDC_FUNC) $(SDC_SHIFT) $(HANDOFF)/
-	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF)/model_func.sdc
-	DATABASE=$(BUILD)/final.odb SDC=$(HANDOFF)/model_func.sdc CORNER=slow LIBS="$(SYNTH_LIBS)" OUT=$(HANDOFF) \
-	  $(pnr_script) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/slow.log; test $${PIPESTATUS[0]} -eq 0
-	DATABASE=$(BUILD)/final.odb SDC=$(HANDOFF)/model_func.sdc CORNER=fast LIBS="$(FAST_LIBS)" OUT=$(HANDOFF) \
-	  $(pnr_script) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/fast.log; test $${PIPESTATUS[0]} -eq 0
-	rm $(HANDOFF)/model_func.sdc
+	grep -v '^set_driving_cell' $(SDC_FUNC) > $(HANDOFF_SDC)
+	DATABASE=$(BUILD)/final.odb SDC=$(HANDOFF_SDC) CORNER=slow LIBS="$(SYNTH_LIBS)" OUT=$(HANDOFF) \
+	  FLAT=$(HANDOFF)/check/flat_slow.txt $(pnr_script) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/check/slow.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	DATABASE=$(BUILD)/final.odb SDC=$(HANDOFF_SDC) CORNER=fast LIBS="$(FAST_LIBS)" OUT=$(HANDOFF) \
+	  FLAT=$(HANDOFF)/check/flat_fast.txt $(pnr_script) flow/handoff.tcl 2>&1 | tee $(HANDOFF)/check/fast.log; \
+	  test $${PIPESTATUS[0]} -eq 0
+	scripts/handoff_check.sh $(HANDOFF) $(BUILD)/final.v $(HANDOFF_SDC)
 	@ls -l $(HANDOFF)
+
+# Read back of a cut abstract and a model without a port, from the views above
+handoff-fail:
+	$(if $(wildcard $(HANDOFF)/pfe.lef),,$(error no hand-off views in $(HANDOFF), run make handoff first))
+	WORK=$(BUILD)/tests/handoff_bad_views tests/cases/handoff_bad_views/run.sh $(HANDOFF) $(BUILD)/final.v
 
 # Placed netlist
 $(BUILD)/place.v: $(BUILD)/place.done
