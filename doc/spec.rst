@@ -226,13 +226,13 @@ set, and ends a page that was cut by a ``clk_core`` reset (see Resets).
 Memories
 --------
 
-============ ============== =====================================================
-Instances    Macro          Use
-============ ============== =====================================================
+============ ================ ===================================================
+Instances    Macro            Use
+============ ================ ===================================================
 2 x SLOTS    fakeram7_256x256 die slots, two macros each
 2            fakeram7_256x256 parity page
 2            fakeram_256x128  extent ring of 512 map records
-============ ============== =====================================================
+============ ================ ===================================================
 
 Row ``r`` of a page lies in macro ``r mod 2`` at address ``r div 2``, so one access of
 both macros at address ``a`` gives the row pair ``2a`` and ``2a + 1`` (512 bits). Record
@@ -300,9 +300,62 @@ to it. It handles a row pair once both rows are complete: the read opens when th
 row completes and the write follows when the read data is back. At the full row rate
 the parity macros are busy in every cycle from page 3 on, so the two trailer pairs
 at the end of each page (rows 508 to 511) are queued and the intake is held for a few
-cycles while they are written. A pair of the same address comes back only about 500
-rows later, so a read never meets a pending write to its own address. An assertion
-checks this instead of forwarding logic.
+cycles while they are written.
+
+Read and write spacing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The parity unit has no forwarding path, so a read of a row pair must never meet a
+write to the same address that is still pending. A pair's read-modify-write is open
+from its read at the macro pins until its write, and the read is normally issued
+ahead of the pair's bytes. Note that no later read of the same address can fall
+inside that window:
+
+* The three accumulators take pairs in order (pair modulo 3), and pairs are written
+  in order. The read of pair ``a`` of a page is issued only after pair ``a - 3`` (for
+  the first three pairs, pair ``252 + a`` of the previous page) has been written
+  out, which is at least 503 rows of intake after the write of pair
+  ``a`` of the previous page. The intake completes at most one row per ``clk_core``
+  cycle, padding included, and a stalled intake delays both ends alike.
+* The trailer pair (rows 510 and 511) is read only after row 508 of its page, 509
+  rows after the previous page's trailer pair.
+* Page 2 writes every pair without reading it, and a stripe of one or two pages
+  writes its pass without any read.
+* Nothing of a stripe is read or written in the parity SRAMs until the previous
+  stripe's parity page has been accepted, and the drain begins only after the
+  stripe's last write. A ``clk_fab`` reset during the parity page only prolongs the
+  drain.
+
+The table gives the fewest ``clk_core`` cycles from a write of one parity address to
+the next write and to the next read by the parity unit, as seen over the twelve bench
+runs at six slots with the spacing check of the bench bound in (the four-state
+simulator and Verilator, whichever saw fewer).
+
+====================================== ======== =============== ====================
+Case                                   Bound    Write to write  Write to next read
+====================================== ======== =============== ====================
+Page 2 initialization, then page 3     503 rows 513             508
+Pages 3 onwards, pairs 0 to 253        503 rows 513             509
+Trailer pair 254 (rows 508, 509)       503 rows 513             508
+Trailer pair 255 (rows 510, 511)       509 rows 513             510
+Last page to the next stripe           2 pages  1570            no read in page 2
+Stripe of one or two pages (pass)      1 page   1382            no read in the pass
+Padding at the end of the stream       503 rows 515             510
+``clk_fab`` reset in the parity page   2 pages  2990            no read in page 2
+====================================== ======== =============== ====================
+
+The padding figures come from the end-of-stream run, whose flushes end in padded
+pages and stripes of one to six data pages. A ``clk_core`` reset cuts the flush, and the
+next flush starts from an empty engine. Across it the bench saw 650 cycles between
+two pass writes of one pair. The parity drain reads an address at least 405 cycles
+after its last write.
+
+The turn itself, from the read at the macro pins to the write, is 6 to 7 cycles at
+the full row rate and was seen at up to 58 cycles in the run with intake gaps,
+where a pair whose read has returned waits for its bytes. The statement of work
+asks for a turn of at most 4 cycles, which the design does not meet. Since the next
+read of an address comes over 500 cycles after its write, no read meets an open
+read-modify-write, and no forwarding path is needed.
 
 Resets
 ------
@@ -446,6 +499,73 @@ between them. The six 256x256 columns take 199.5 um of the width. The remaining
 width is shared by the two bands and the three channels in the ratio 22:25, which
 gives bands of about 27 um and channels of about 30 um. The column pairs stand back
 to back, so no short row is left between them.
+
+Scan enable tree
+~~~~~~~~~~~~~~~~
+
+``scan_en`` reaches about 22,800 scan enable pins (every scan flip-flop and the
+slot clock gates). Both modes hold it at a constant, so timing repair never sees
+its slew, and the flow builds its buffer tree itself after global placement, from
+the floorplan. Sign-off limits every pin's slew to 320 ps at SS. The wire of the
+platform's estimate (0.032 ohm and 0.17 fF per um) gives a line of length L with
+one load an Elmore delay of 2.8 ps x (L / 10 um)^2, about 50 ps at 130 um, and its
+slew is roughly twice its delay plus the driver's share. A net that feeds loads
+across half the die (170 by 135 um, run route-08) read 364 ps, so the upper nets
+are kept within the region that they feed.
+
+The core parts into 15 tiles: five columns (the west band, column pairs A, B and C,
+the east band) by three tiers (the south, middle and north macro rows, parted in
+the middle of the 9 um gaps between the macros). The bands are 26.7 um wide and the
+column pairs 96.9 um (two macro columns and a 30.4 um channel). The south and north
+tiers are 88.5 um tall and the middle one 93.0 um. The scan enable pins per tile, at
+global placement of runs route-09 and route-10, are:
+
+====== ========= ====== ====== ====== =========
+Tier   West band Pair A Pair B Pair C East band
+====== ========= ====== ====== ====== =========
+North  645       1,776  1,571  3,965  751
+Middle 1,576     1,582  1,759  1,513  1,339
+South  506       1,172  1,136  2,453  1,058
+====== ========= ====== ====== ====== =========
+
+Inside a tile the pins are split by location, halving the longer side, into groups
+under a fanout and a half-perimeter span, and each group gets a buffer at the
+centre of its loads. The levels above a tile follow the floorplan: a buffer for
+each column drives its three tile buffers, a buffer for each side drives the band
+and the outer column pair on that side, and the root drives both sides and column
+pair B. The root stands at the centre of the die, fed from the port buffer beside
+the ``scan_en`` pin on the south edge. Repair may neither resize nor rebuffer the
+tree.
+
+========== ========= ======= ============= ================ =====================
+Level      Cell      Count   Fanout (max)  Span of a group  Farthest load (um)
+========== ========= ======= ============= ================ =====================
+Leaf       BUFx4f    1,173   20            40 um            27.3
+Second     BUFx6f    157     8             70 um            54.7
+Third      BUFx8     33      8             100 um           53.4
+Tile       BUFx12f   15      5             one tile         60.0
+Column     BUFx12f   5       3             one column       94.2
+Side       BUFx12f   2       2             band and pair    32.7
+Root       BUFx16f   1       3             the core width   130.5
+Port       BUFx16f   1       1             pin to root      about 140
+========== ========= ======= ============= ================ =====================
+
+The longest nets are the root's, whose loads lie 130 um away across the middle
+tier, and the trunk from the port buffer to the root. The flow reads the slew of
+every tree pin at SS with the case on ``scan_en`` lifted: after global routing it
+stops unless every pin is under 260 ps, and after routing and extraction (the ECO
+stage) unless every pin is under 280 ps. The margins cover the difference between
+the estimates and sign-off's extraction (sign-off read 359 ps where the flow's
+extraction read 373 ps on route-08). The worst pins of run route-10 were:
+
+================ ============= ==================== ===================
+Level            Placement     Global routing       Extracted routing
+================ ============= ==================== ===================
+Leaf inputs      120.5 ps      144.6 ps             129.6 ps
+Root loads       179.7 ps      120.5 ps             99.3 ps
+Column loads     99.6 ps       114.4 ps             95.4 ps
+Trunk            155.3 ps      104.7 ps             104.4 ps
+================ ============= ==================== ===================
 
 Clock trees and skew schedule
 -----------------------------
