@@ -263,9 +263,10 @@ Review of the revised plan
        macros are already busy in every cycle, and read forwarding can never fire.
      - minor
      - The trailer pairs are queued and the intake is held for a few cycles. Forwarding
-       is replaced by an assertion that a read never meets a pending write to its
-       address.
-     - ``workload``, ``boundary``
+       is replaced by the bench's parity spacing check, which fails a read that meets
+       an open read-modify-write; the fewest cycles between a write and the next read
+       of one address (508) are in the specification, Parity.
+     - ``make parity-check`` (all twelve runs), ``make parity-check-fail``
    * - T10
      - ``parity_free`` read by both the fill pointer and the parity unit falls when the
        next stripe starts and blocks the parity unit's last writes of the stripe

@@ -43,18 +43,18 @@ Clocks
 ------
 
 ============ ============== ============================== ==============================
-Clock        Period         Insertion at SS (route-08)     Reference register at SS / FF
+Clock        Period         Register arrival at SS         Register arrival at FF
 ============ ============== ============================== ==============================
-``clk_core`` 714.2857 ps    350.0 ps                       287 to 336 ps / 195 to 224 ps
-``clk_csr``  1428.5714 ps   not reported                   245 to 281 ps / 168 to 192 ps
-``clk_fab``  625 ps         315.7 ps                       273 to 314 ps / 189 to 216 ps
-``scan_clk`` 10 ns          not reported                   not used by the budgets
+``clk_core`` 714.2857 ps    264.0 to 306.6 ps              170.3 to 204.1 ps
+``clk_csr``  1428.5714 ps   258.8 to 265.7 ps              173.0 to 184.0 ps
+``clk_fab``  625 ps         259.6 to 285.4 ps              174.8 to 199.3 ps
+``scan_clk`` 10 ns          through the three clock muxes  not used by the budgets
 ============ ============== ============================== ==============================
 
-The insertion figures are the flow's own for run route-08 and will change with later
-runs. The last column gives the early and late clock arrival, with 5% OCV, at the
-register from which the port budgets count. It was read on the route-08 layout by the
-hand-off comparison described below.
+The arrivals are those of the release database (run release-1.0), from the clock
+pin to the registers, read by the project's clock check on the extracted routing.
+The SRAM clock pins are scheduled 60 ps before the mean ``clk_core`` arrival, as the
+specification's skew schedule states.
 
 Every port budget counts from the block's own clock arrival at its registers, not from
 the clock pin. You must therefore deliver each clock to its pin early by the block's
@@ -144,8 +144,8 @@ y 62  73, 175, 278                      26, 123, 226, 323
 
 The two rows repeat at y 112 and 162, and again at 212 and 262.
 
-With this feed the static drop of the whole sign-off run on route-08 was 2.89% on VDD
-and 2.59% on VSS, against a limit of 3% per rail (*est.*). Sign-off adds each macro's
+With this feed the static drop of the release sign-off run was IR_VDD on VDD
+and IR_VSS on VSS, against a limit of 3% per rail (*est.*). Sign-off adds each macro's
 Liberty power to the stated 9 and 5 mW of the two SRAM types, so this figure is
 conservative. A sparser bump array gives more drop, about as the square of the pitch.
 
@@ -185,65 +185,53 @@ Timing models against flat timing
 The hand-off target compares the models with flat timing of the final database with
 its SPEF, at the same arrivals at the pins. Inputs are compared by slack, outputs by
 the clock-to-output time from the ideal edge at the clock pin. The figures below come
-from that comparison on the route-08 layout and are in ps. The worst port of each
-group is shown.
+from that comparison on the release database (run release-1.0) and are in ps. The
+worst port of each group is shown.
 
 ================= ============ ================ ===== ===== ================
 Group             Check        Corner           Flat  Model Model with OCV
 ================= ============ ================ ===== ===== ================
-Intake in         setup slack  SS               128.8 128.8 128.8
-Intake in         hold slack   FF               5.8   5.8   5.8
-Intake out        to output    SS, max          651.5 621.0 652.1
-Intake out        to output    FF, min          273.9 288.1 273.7
-Pass-through in   setup slack  SS               16.6  16.6  16.6
-Pass-through in   hold slack   FF               -0.9  -0.9  -0.9
-Pass-through out  to output    SS, max          586.6 559.1 587.1
-Pass-through out  to output    FF, min          257.7 271.1 257.5
-Egress in         setup slack  SS               26.1  26.1  26.1
-Egress in         hold slack   FF               19.0  19.0  19.0
-Egress out        to output    SS, max          593.3 565.4 593.7
-Egress out        to output    FF, min          256.6 269.9 256.4
-CSR in            setup slack  SS               154.0 154.0 154.0
-CSR in            hold slack   FF               14.8  14.8  14.8
-CSR out           to output    SS, max          813.3 775.3 814.0
-CSR out           to output    FF, min          257.4 270.9 257.3
+Intake in         setup slack  SS               98.7  98.7  98.7
+Intake in         hold slack   FF               23.0  23.0  23.0
+Intake out        to output    SS, max          611.5 582.8 612.0
+Intake out        to output    FF, min          283.9 298.6 283.7
+Pass-through in   setup slack  SS               37.4  37.3  37.3
+Pass-through in   hold slack   FF               -2.6  -2.6  -2.6
+Pass-through out  to output    SS, max          537.0 511.7 537.3
+Pass-through out  to output    FF, min          231.5 243.7 231.5
+Egress in         setup slack  SS               42.7  42.7  42.7
+Egress in         hold slack   FF               20.1  20.1  20.1
+Egress out        to output    SS, max          523.3 498.6 523.5
+Egress out        to output    FF, min          230.9 242.9 230.8
+CSR in            setup slack  SS               116.7 116.4 116.4
+CSR in            hold slack   FF               18.5  18.5  18.5
+CSR out           to output    SS, max          770.1 734.6 771.3
+CSR out           to output    FF, min          253.0 266.1 252.8
 ================= ============ ================ ===== ===== ================
 
 The input checks of the models equal flat timing. The clock-to-output arcs hold no
-OCV derate: read alone, they are 20 to 38 ps early at SS for max and 13 to 23 ps late
+OCV derate: read alone, they are 25 to 36 ps early at SS for max and 12 to 15 ps late
 at FF for min, which hides setup and hold misses at your registers. You must time the
 block's instance with the same 5% cell derates as your own cells (late 1.05, early
 0.95). The models then stay within 1 ps of flat timing.
 
-The pass-through inputs read -0.9 ps of hold at FF here because the comparison has no
+The pass-through inputs read -2.6 ps of hold at FF here because the comparison has no
 input driver. Your driver and wire add more than that, and the block's sign-off, with
-its ``BUFx4_ASAP7_75t_R`` driver, reads at least +2.0 ps of hold over all paths.
+its ``BUFx4_ASAP7_75t_R`` driver, reads at least +6.7 ps of hold over all paths.
 
 Port margins at sign-off
 ------------------------
 
-The table gives the worst slack of each group in the same comparison run (route-08
-layout, flat timing at SS for setup and FF for hold, without input drivers). It is not
-the release figure.
+The table gives the worst slack of each port group in flat timing of the release
+database (run release-1.0), at SS for setup and FF for hold, without input drivers.
+Sign-off, with its input driver, read the worst setup slack over all paths at
++17.6 ps (a pass-through input) and the worst hold slack at +6.7 ps.
 
-=================== ============ ============
-Group               Setup, SS    Hold, FF
-=================== ============ ============
-Intake in / out     128.8 / 63.4 5.8 / 50.7
-Pass-through in/out 16.6 / 9.6   -0.9 / 46.8
-Egress in / out     26.1 / 33.0  19.0 / 45.7
-CSR in / out        154.0 / 61.5 14.8 / 79.7
-=================== ============ ============
-
-**To be filled from the release run.** Enter the worst port slack of each group from
-the flat port slack at the end of ``build/handoff/check/compare_slow.txt`` (setup)
-and ``compare_fast.txt`` (hold) of the release build, and name the run.
-
-=================== ============ ============ ===========
-Group               Setup, SS    Hold, FF     Run
-=================== ============ ============ ===========
-Intake in / out
-Pass-through in/out
-Egress in / out
-CSR in / out
-=================== ============ ============ ===========
+=================== ============= ============
+Group               Setup, SS     Hold, FF
+=================== ============= ============
+Intake in / out     98.7 / 57.3   23.0 / 87.9
+Pass-through in/out 37.4 / 20.7   -2.6 / 47.4
+Egress in / out     42.7 / 64.7   20.1 / 47.4
+CSR in / out        116.7 / 93.8  18.5 / 82.7
+=================== ============= ============

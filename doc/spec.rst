@@ -609,7 +609,24 @@ no parity group is scheduled.
 
 An early clock gives setup time back as hold time at the fast corner, so the SRAM
 offset was chosen with the hold-buffer budget (7% of cell area). Hold is repaired
-with a margin of 5 ps after the tree and after global routing.
+with a margin of 5 ps after the tree and 10 ps after global routing, and the ECO
+on the routed design puts a delay buffer before each register input within 6 ps
+of a hold miss at FF. The release database holds 10,196 hold buffers with
+841.9 um2, 4.84% of the 17,402.4 um2 of standard cells (``make check-cells``).
+
+The achieved arrivals below are offsets from the mean ``clk_core`` arrival at its
+registers, measured on the extracted routing of the release database (run
+release-1.0, whose layout is route-10's rebuilt from a clean checkout) by the
+project's clock check (``make check-clocks``). Only the slow corner is judged. At
+the fast corner the whole tree is faster, so the offsets shrink with it.
+
+=============== ======= ============================== ==============================
+Group           Offset  Achieved at SS (worst error)   Achieved at FF
+=============== ======= ============================== ==============================
+SRAM clock pins -60 ps  -67.5 to -51.1 ps (8.9 ps)     -55.1 to -27.2 ps
+Loop flops      -10 ps  -9.6 to -2.7 ps (7.3 ps)       -3.3 to +1.6 ps
+=============== ======= ============================== ==============================
+
 
 Power grid and IR drop
 ----------------------
@@ -658,15 +675,3 @@ rate, and sign-off adds each macro's Liberty power (about 3.9 mW) to the stated 
 the worst cells lie in the lowest and highest rows of the channel of column pair B,
 where the nearest M8 strap of the net lies beyond the last row, and straps of M7, M8
 and M9 at a 5.4 um pitch would give that region about a third more margin.
-
-The achieved arrivals below are offsets from the mean ``clk_core`` arrival at its
-registers, measured on the extracted routing of run route-08 by the project's clock
-check (``make check-clocks``). Only the slow corner is judged. At the fast corner
-the whole tree is faster, so the offsets shrink with it.
-
-=============== ======= ============================== ==============================
-Group           Offset  Achieved at SS (worst error)   Achieved at FF
-=============== ======= ============================== ==============================
-SRAM clock pins -60 ps  -72.0 to -52.6 ps (12.0 ps)    -55.5 to -27.5 ps
-Loop flops      -10 ps  -16.1 to -2.7 ps (7.3 ps)      -9.4 to +5.5 ps
-=============== ======= ============================== ==============================

@@ -25,3 +25,6 @@ route-06,RTL timing fixes (commit 74efe2c flow),routed with ECO and final; sign-
 route-07,RTL timing fixes,routed with the scan enable tree and every buffered port net kept; mode shift hold failed,121068,27.6,30.4,6.3,0,3.5,,0,,,route-07.rst
 eco-01,RTL timing fixes,schedule ECO trials on one routed database (tap moves kept; tree resizing dropped),,,,,,,,,,,eco-01.rst
 route-08,RTL timing fixes (commit 5527df4 flow),routed with the electrical fixes and the ECO; whole sign-off run FAIL on electrical alone,117513,20.0,62.5,6.9,0,5.8,,0,,,route-08.rst
+route-09,decoded parity read index (ba3d436),routed with the scan enable tree from the floorplan; ECO rerouted tree nets (skew 67 ps) until it kept them,116426,51.4,101.7,29.7,0,-1.5,,0,,,route-09.rst
+route-10,decoded parity read index (ba3d436),routed with hold margin 10 ps and ECO hold at 6 ps; sign-off slack and electrical pass,116544,22.4,95.5,17.8,0,4.6,,0,,,route-10.rst
+make-signoff-01,decoded parity read index (ba3d436),make signoff on route-10 with a planted PARTIAL verdict and a broken netlist: exit 2,,,,,,,,,,,make-signoff-01.rst

@@ -8,87 +8,99 @@ egress. It also carries the fabric's 544-bit read-return bus across its outline 
 a fixed latency of two cycles. It is one flat level in ASAP7 with 16 SRAM macros,
 built for 1.40 GHz at the slow corner.
 
-![Routed layout of pfe](doc/layout.png)
+![Floorplan of pfe](doc/floorplan.png)
+
+The floorplan of the release layout: the SRAMs as grey outlines, standard cells
+coloured by unit (a register by the unit in its name, every other logic cell by the
+nearest register in the netlist), clock and scan enable trees, fill and tap cells
+not drawn. From west to east: the west band (intake, fill pointer, funnel stage 0,
+pass-through), the three column pairs with their logic channels, and the east band
+(egress FIFO and port, pass-through). `make floorplan-picture` draws it; the routed
+view is [doc/layout.png](doc/layout.png) (`make picture`).
 
 ## Status
 
-The design is **not signed off**. The RTL, bench, constraints and flow are complete
-at full size (six slots, 16 SRAMs, 117,513 cells in the final layout), and the flow
-reaches GDS with no router violation. The whole sign-off run on the route-08 layout
-(flow of commit `5527df4`, RTL of `1a9c004`) passed 27 checks, among them slack in
-both modes at SS, TT and FF, clocks, crossings, structure, equiv, rtl, gatesim,
-lvs, drc, ir, power, coverage and mutants, and failed one: electrical, on two
-inputs of the scan enable tree (364 and 335 ps of slew against 320 ps at SS). That
-item is open in `signoff/pending`. The run had the open list empty, so its verdict
-reads SIGNOFF FAIL; with the row it would read SIGNOFF OPEN. Every target that the
-project measures itself is met, and the equivalence checker proves the final
-netlist equal to the RTL.
+The layout of run route-10 (flow of commit `8e72150`, RTL of `ba3d436`) closes every
+target that the flow and the project's own checks measure, and sign-off's slack
+and electrical checks pass on it. The whole sign-off run from a clean checkout
+(`make signoff`, run release-1.0) is in progress; until it ends, the design is
+**not signed off**. The route-08 run's one failure, the slew of the scan enable
+tree, is closed: the tree is now built from the floorplan (specification,
+Floorplan), and its worst pin reads 129.6 ps against 320 ps.
 
-**RTL freeze:** the RTL is frozen at commit `1a9c004`. The outline at 62% starting
+**RTL freeze:** the RTL was frozen at commit `1a9c004`. The outline at 62% starting
 utilization is a core of 344.034 by 270.000 um inside a die of 348.354 by 274.320 um
-(aspect 1.274); the current netlist starts global placement at 61.7%. A later RTL
-change needs a reason from a report, a review or a failing test.
+(aspect 1.274); the netlist starts global placement at 61.69%. One change followed,
+at commit `ba3d436`: the parity unit reads its three accumulators through a decode
+of `read_index`, so that index 3, which the register never takes, matches nothing
+instead of giving x in simulation. The reason was a review of the landed design: the
+equivalence check had to treat that x as any value, and so proved nothing there. The
+behaviour at indices 0 to 2 is unchanged, the assertion on `read_index` stays, and
+the checker now proves the final netlist equal to the RTL without any x setting.
 
 ## Targets and results
 
-Figures come from run route-08 (flow of commit `5527df4`, RTL of `1a9c004`): the
-whole sign-off run and the project's own checks on its final files. runs/ holds
-each run's record, and runs/signoff.csv the figures that sign-off recorded.
+Figures come from run route-10 (flow of commit `8e72150`, RTL of `ba3d436`): the
+flow's reports, sign-off's slack and electrical checks, and the project's own checks
+on its final files. runs/ holds each run's record.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| clk_core 1.40 GHz, setup at SS | slack >= 0 | +20.0 ps (flow), sign-off slack PASS (worst setup +6.8 ps over all clocks) | route-08 |
-| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +6.9 ps, +62.5 ps (flow) | route-08 |
-| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +5.8 / +6.2 ps (flow), sign-off +2.0 ps | route-08 |
-| Insertion delay, clk_core / clk_fab | <= 380 ps | 350.0 / 315.7 ps | route-08 |
-| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 55.0 / 19.9 / 4.9 ps | route-08 |
-| SRAM clock pins at -60 ps | within 15 ps at SS | -72.0 to -52.6 ps (12.0 ps) | route-08 |
-| Loop flops at -10 ps | within 15 ps at SS | -16.1 to -2.7 ps (7.3 ps) | route-08 |
-| Hold buffers | < 7% of cell area | 4.88% | route-08 |
-| SLVT cells | <= 32% | 8.46% | route-08 |
-| Starting utilization | 62% | 61.69% | route-08 |
-| Aspect ratio | 1:1 to 1.3:1 | 1.274 | route-08 |
-| Signal layers | M1 to M7, M8/M9 power only | as required | route-08 |
-| Static IR drop | <= 3% per rail | VDD 2.89%, VSS 2.59% | route-08 |
-| Slew | <= 320 ps | 2 scan enable tree pins at 364 and 335 ps (open) | route-08 |
-| Sustained intake | >= 0.999 x 51.2 x 6/8 GB/s | 38.381 GB/s (0.9995) | bench workload |
-| Synthesized cells | <= 246,000 (1.5 x 164,000) | 89,304 (sign-off count) | route-08 |
-| Router violations | 0 | 0 | route-08 |
-| DRC, LVS | no class beyond stock / clean | DRC PASS (196 of 980 windows), LVS PASS | route-08 |
-| Equivalence | proved | sign-off equiv and rtl PASS; the equivalence checker proves the final netlist equal (27 s) | route-08 |
-| Scan | 16 chains, full scan | 16 chains, shift simulation of the final netlist PASS | route-08 |
+| Target | Limit | Measured |
+|---|---|---|
+| clk_core 1.40 GHz, setup at SS | slack >= 0 | +22.4 ps (flow); sign-off worst setup +17.6 ps over all clocks and corners |
+| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +17.8 ps, +95.5 ps (flow) |
+| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +6.1 / +4.6 ps (flow); sign-off worst hold +6.7 ps |
+| Insertion delay, clk_core / clk_fab | <= 380 ps | 306.6 / 285.4 ps |
+| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 42.6 / 25.8 / 6.8 ps |
+| SRAM clock pins at -60 ps | within 15 ps at SS | -67.5 to -51.1 ps (worst error 8.9 ps) |
+| Fill-pointer loop flops at -10 ps | within 15 ps at SS | -9.6 to -2.7 ps (worst error 7.3 ps) |
+| Hold buffers | < 7% of cell area | 4.84% (10,196 buffers, 841.9 of 17,402.4 um2) |
+| SLVT cells | <= 32% | 12.49% (14,562 of 116,544) |
+| Starting utilization | 62% | 61.69% |
+| Aspect ratio | 1:1 to 1.3:1 | 1.274 |
+| Signal layers | M1 to M7, M8/M9 power only | as required |
+| Static IR drop | <= 3% per rail | not yet run on this layout (route-08: VDD 2.89%, VSS 2.59%) |
+| Slew, capacitance | <= 320 ps, Liberty limits | worst slew 309.8 ps (the clk_fab mux input, SS); scan enable tree 129.6 ps in the flow's extraction |
+| Sustained intake | >= 0.999 x 51.2 x 6/8 GB/s | 38.381 GB/s (0.9995), bench workload |
+| Router violations | 0 | 0 |
+| DRC, LVS | no class beyond stock / clean | not yet run on this layout (route-08: DRC and LVS pass) |
+| Equivalence | proved | sign-off equiv and rtl pass; the equivalence checker proves the final netlist equal to the RTL in 20 s |
+| Scan | 16 chains, full scan | 16 chains; shift simulation of the final netlist passes |
+| Unknown control outputs after reset | none | none (four-state simulation) |
+| Mutants, coverage | sign-off bars | not yet run on this RTL (route-08: pass) |
 
 ## Open items
 
 | Item | Figure and cause |
 |---|---|
-| electrical, slew | 2 scan enable tree inputs over 320 ps at SS (364 and 335 ps; 327 ps at TT): a third-level tree net spans half the die on ten loads, and one repeater halfway is not enough. A tree with a smaller fanout at its upper levels is the next step (runs/route-08.rst) |
-| sign-off verdict | the whole run on route-08 read SIGNOFF FAIL because the open list was empty during it; no whole run has yet ended SIGNOFF PASS |
-| equivalence claim | the check takes an x of the RTL as any value: three reads in pfe_parity past their three entries give x in simulation (doc/verification.rst, Weaknesses) |
+| whole sign-off run | in progress on the route-10 layout from a clean checkout |
+| parity read-modify-write turn | 6 to 7 cycles at full rate, from the read at the macro pins to the write, against the 4 cycles of the statement of work. No read meets an open read-modify-write (the next read of an address comes at least 508 cycles after its write), so nothing needs forwarding, but the figure is not met (specification, Parity) |
 | mutants | the bars pass; the survivors are listed with their reasons in doc/verification.rst |
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command that CI runs through `.ci/run`: the function checks of sign-off (lock, design, bench, coverage, mutants), the flow through placement with the checks of the placed design and their tests on bad inputs, the scan shift simulation, the early sign-off run, the flow through routing with sign-off's routing and slack checks, and the equivalence check |
+| `make test` | the test command that CI runs through `.ci/run`: the function checks of sign-off (lock, design, bench, coverage, mutants), the parity spacing check and its test on a bad input, the flow through placement with the checks of the placed design and their tests on bad inputs, the scan shift simulation, the early sign-off run, the flow through routing with sign-off's routing and slack checks, and the equivalence check |
 | `make synth` ... `make final` | the flow stages (synth, floorplan, place, cts, route, eco, final), each rerun only when the content of its inputs changes |
-| `make signoff` | the whole sign-off run, the own measurements, the scan shift simulation and the hand-off views |
+| `make signoff` | the whole sign-off run (with `--record`), the own measurements, the scan shift simulation, equivalence and the hand-off views; one line a part, and it fails unless the verdict is SIGNOFF PASS and every part passes |
 | `make measure`, `make measure-fail` | the own measurements of insertion, skew, the skew schedule, hold buffers, SLVT share, outline and unknown outputs after reset, and their tests on bad inputs |
-| `make handoff` | GDS, abstract LEF, Liberty and SPEF of each corner, the netlist and both SDCs in `build/handoff/` |
+| `make parity-check`, `make parity-check-fail` | the parity read and write spacing in every bench run, and its test on an RTL copy whose reads come too early |
+| `make handoff`, `make handoff-fail` | GDS, abstract LEF, Liberty at SS and FF, SPEF of each corner, the netlist and both SDCs in `build/handoff/`, each read back once and the models compared with flat timing; and the read back's test on broken views |
+| `make floorplan-picture`, `make picture` | the two pictures in `doc/` |
 
 The project needs the sign-off command `signoff` (only its SIGNOFF PASS is signed
-off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, and the
-synthesis, layout, simulation and equivalence tools named with their versions in
+off), OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`, OpenSTA,
+KLayout, ImageMagick for the floorplan picture, and the synthesis, layout,
+simulation and equivalence tools named with their versions in
 [tools/README.rst](tools/README.rst). `build/` holds every result and is never
 committed.
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL, one module per file; `models/` the macro and cell models |
-| `tb/` | the reference model and the self-checking top-level bench |
+| `tb/` | the reference model, the self-checking top-level bench and the parity spacing check |
 | `constraints/` | the SDC of modes func and shift |
-| `flow/` | the flow settings and hooks: floorplan, pins, macros, power grid, scan, placement, clock trees and schedule, routing, ECO, hand-off |
+| `flow/` | the flow settings and hooks: floorplan, pins, macros, power grid, scan and its enable tree, placement, clock trees and schedule, routing, ECO, hand-off |
 | `scripts/`, `tests/cases/` | the project's own checks and their tests on bad inputs |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
 | `doc/` | the specification, interface, microarchitecture, verification, integration notes and design review |
