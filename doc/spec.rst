@@ -637,7 +637,7 @@ in an array of 50 um pitch in which VDD and VSS alternate along rows and columns
 each rail has one bump in every 5000 um2. The array is centred on the block, which
 gives each rail 21 bumps. Each bump lands on a 16 um pad, and the sign-off
 configuration feeds the net at five points along every M9 strap of that net under
-the pad.
+the pad (``scripts/power_sources.py`` writes these points from the floorplan's DEF).
 
 The static drop must stay within 3% of the supply on each rail. The analysis runs at
 the typical corner (0.70 V), where 3% is 21 mV. The grid was sized on this load:
@@ -653,25 +653,28 @@ Total                  196 mW    2.1 W/mm2 over the core
 
 The cells were estimated at 40 to 60 mW, and the upper end is taken as margin. At
 0.70 V each rail carries 280 mA, or 13.3 mA for each bump. Upright, M9 (1.6 um at a
-10.8 um pitch, 0.4 ohm/sq), M7 (0.544 um at 10.8 um) and M5 (0.12 um at 5.4 um) give
-2.7, 7.9 and 20.8 ohm/sq, or 1.8 ohm/sq together. Across, M8 (1.6 um at 10.8 um) and
-M6 (0.288 um at 5.4 um) give 1.7 ohm/sq together. Taken as a sheet of 1.8 ohm/sq,
+5.4 um pitch, 0.4 ohm/sq), M7 (0.544 um at 10.8 um) and M5 (0.12 um at 5.4 um) give
+1.35, 7.9 and 20.8 ohm/sq, or 1.1 ohm/sq together. Across, M8 (1.6 um at 5.4 um) and
+M6 (0.288 um at 5.4 um) give 1.05 ohm/sq together. Taken as a sheet of 1.1 ohm/sq,
 each bump feeds a disc of radius b = 39.9 um (5000 um2) through a contact of radius
 a = 4 um (a quarter of the pad), with a load of q = 3.0 uA/um2:
 
 .. math::
 
    \Delta V = \frac{q R_s}{2} \left[ b^2 \ln\frac{b}{a} - \frac{b^2 - a^2}{2} \right]
-            = 7.8 \, \mathrm{mV}
+            = 4.8 \, \mathrm{mV}
 
 Over a macro column the load is 1.5 times the mean, so a bump there sees up to
-11.8 mV, and the vias below M5 add 0.5 to 1.5 mV. The estimate is 9 to 13 mV, 1.3% to
-1.9%, and the drop grows about as the square of the bump pitch, so the grid holds
-the limit for bump arrays of up to about 70 um.
+7.2 mV, and the vias below M5 add 0.5 to 1.5 mV. The estimate is 5 to 9 mV, 0.7% to
+1.3%, and the drop grows about as the square of the bump pitch.
 
 Sign-off's workload draws more than this plan. The cells take about 92 mW at full
 rate, and sign-off adds each macro's Liberty power (about 3.9 mW) to the stated 9 or
-5 mW, for 292 mW in all. The measured drop is in the README. It depends on placement:
-the worst cells lie in the lowest and highest rows of the channel of column pair B,
-where the nearest M8 strap of the net lies beyond the last row, and straps of M7, M8
-and M9 at a 5.4 um pitch would give that region about a third more margin.
+5 mW, for 292 mW in all. The measured drop is in the README. The worst cells lie
+where a row is fed from one side only: rows stop 2 um short of a macro, and the
+first M5 strap of the net over the row can lie up to 5.4 um further in. With M8
+and M9 at a 10.8 um pitch, sign-off of route-10 read 3.12% on VDD and 2.96% on VSS,
+both at a ``clk_fab`` tree buffer at such a row end beside the slot 5 macro (about
+8 mV of the 21.8 mV came from the one-sided rail). M8 and M9 now stand at a 5.4 um
+pitch, which cuts the upper layers' share. They carry no signals, so placement and
+routing are unchanged by it.
