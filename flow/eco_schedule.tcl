@@ -394,18 +394,27 @@ foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 20
         continue
     }
     set iterm [[$block findInst [get_full_name [get_property $pin instance]]] findITerm [get_property $pin lib_pin_name]]
-    if {$iterm eq "NULL" || [[$iterm getNet] isDoNotTouch]} {
-        puts [format "eco: hold %-50s %+5.1f ps, on a kept net, left" $name $slack]
+    if {$iterm eq "NULL"} {
+        puts [format "eco: hold %-50s %+5.1f ps, no pin in the database, left" $name $slack]
         continue
     }
     lappend hold_pins [list $pin $slack $setup_slack]
 }
+
+# Give each pin a chain of delay buffers, about 9 ps each at FF, to 6 ps of slack
+# Each costs about 15 ps of setup at SS, and 20 ps of setup stay.
+# A synchronizer's later stage sits on a net that the flow keeps from repair,
+# so its hold is mended only here. Two stages 13 um apart on far branches of
+# the clk_fab tree missed by 20 ps in one run.
 foreach entry $hold_pins {
     lassign $entry pin slack setup_slack
     set inst [$block findInst [get_full_name [get_property $pin instance]]]
     set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
-    lappend eco_inserts [list [list $pin] $location BUFx2_ASAP7_75t_L hold \
-                            [format "%s %+.1f ps, setup %.1f ps" [get_full_name $pin] $slack $setup_slack]]
+    set count [expr {max(1, min(int(ceil((6.0 - $slack) / 9.0)), int(($setup_slack - 20.0) / 15.0)))}]
+    for {set step 0} {$step < $count} {incr step} {
+        lappend eco_inserts [list [list $pin] $location BUFx2_ASAP7_75t_L hold \
+                                [format "%s %+.1f ps, setup %.1f ps, buffer %d of %d" [get_full_name $pin] $slack $setup_slack [expr {$step + 1}] $count]]
+    }
 }
 
 # Insert the buffers
