@@ -20,13 +20,14 @@ view is [doc/layout.png](doc/layout.png) (`make picture`).
 
 ## Status
 
-The layout of run route-10 (flow of commit `8e72150`, RTL of `ba3d436`) closes every
-target that the flow and the project's own checks measure, and sign-off's slack
-and electrical checks pass on it. The whole sign-off run from a clean checkout
-(`make signoff`, run release-1.0) is in progress; until it ends, the design is
-**not signed off**. The route-08 run's one failure, the slew of the scan enable
-tree, is closed: the tree is now built from the floorplan (specification,
-Floorplan), and its worst pin reads 129.6 ps against 320 ps.
+The layout of run route-11 (flow of commit `f3e1e60`, RTL of `ba3d436`) closes every
+target that the flow and the project's own checks measure. The whole sign-off run of
+route-10 (signoff-01) failed on static IR drop alone (3.12% on VDD at one row end
+beside a macro), which the denser M8 and M9 mesh of route-11 addresses. The whole
+sign-off run of route-11 from a clean checkout (`make signoff`, run release-1.0) is in
+progress; until it ends with SIGNOFF PASS, the design is **not signed off**. The scan
+enable tree's slew, route-08's one failure, is closed (129.6 ps at worst in sign-off's
+electrical check of route-10 and in the flow's extraction of route-11, 135.6 ps).
 
 **RTL freeze:** the RTL was frozen at commit `1a9c004`. The outline at 62% starting
 utilization is a core of 344.034 by 270.000 um inside a die of 348.354 by 274.320 um
@@ -40,41 +41,40 @@ the checker now proves the final netlist equal to the RTL without any x setting.
 
 ## Targets and results
 
-Figures come from run route-10 (flow of commit `8e72150`, RTL of `ba3d436`): the
-flow's reports, sign-off's slack and electrical checks, and the project's own checks
-on its final files. runs/ holds each run's record.
+Figures come from run route-11 (flow of commit `f3e1e60`, RTL of `ba3d436`): the flow's
+reports and the project's own checks on its final files. Sign-off figures are those of
+route-10 (runs/route-10.rst, runs/signoff-01.rst) until the release run ends. runs/
+holds each run's record.
 
 | Target | Limit | Measured |
 |---|---|---|
-| clk_core 1.40 GHz, setup at SS | slack >= 0 | +22.4 ps (flow); sign-off worst setup +17.6 ps over all clocks and corners |
-| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +17.8 ps, +95.5 ps (flow) |
-| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +6.1 / +4.6 ps (flow); sign-off worst hold +6.7 ps |
-| Insertion delay, clk_core / clk_fab | <= 380 ps | 306.6 / 285.4 ps |
-| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 42.6 / 25.8 / 6.8 ps |
-| SRAM clock pins at -60 ps | within 15 ps at SS | -67.5 to -51.1 ps (worst error 8.9 ps) |
-| Fill-pointer loop flops at -10 ps | within 15 ps at SS | -9.6 to -2.7 ps (worst error 7.3 ps) |
-| Hold buffers | < 7% of cell area | 4.84% (10,196 buffers, 841.9 of 17,402.4 um2) |
-| SLVT cells | <= 32% | 12.49% (14,562 of 116,544) |
+| clk_core 1.40 GHz, setup at SS | slack >= 0 | +33.6 ps (flow) |
+| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +19.4 ps, +59.5 ps (flow) |
+| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +6.4 / +4.3 ps (flow) |
+| Insertion delay, clk_core / clk_fab | <= 380 ps | 313.5 / 296.7 ps |
+| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 44.4 / 30.0 / 8.1 ps |
+| SRAM clock pins at -60 ps | within 15 ps at SS | -67.6 to -51.7 ps (worst error 8.3 ps) |
+| Fill-pointer loop flops at -10 ps | within 15 ps at SS | -16.4 to -7.5 ps (worst error 6.4 ps) |
+| Hold buffers | < 7% of cell area | 5.23% (10,955 buffers, 919.3 of 17,585.7 um2) |
+| SLVT cells | <= 32% | 12.76% (15,108 of 118,356) |
 | Starting utilization | 62% | 61.69% |
 | Aspect ratio | 1:1 to 1.3:1 | 1.274 |
 | Signal layers | M1 to M7, M8/M9 power only | as required |
-| Static IR drop | <= 3% per rail | not yet run on this layout (route-08: VDD 2.89%, VSS 2.59%) |
-| Slew, capacitance | <= 320 ps, Liberty limits | worst slew 309.8 ps (the clk_fab mux input, SS); scan enable tree 129.6 ps in the flow's extraction |
+| Static IR drop | <= 3% per rail | route-10: VDD 3.12% (fail), VSS 2.96%; route-11 in the release run |
+| Slew, capacitance | <= 320 ps, Liberty limits | route-10 sign-off: pass, worst slew 309.8 ps (the clk_fab mux input, SS) |
 | Sustained intake | >= 0.999 x 51.2 x 6/8 GB/s | 38.381 GB/s (0.9995), bench workload |
 | Router violations | 0 | 0 |
-| DRC, LVS | no class beyond stock / clean | not yet run on this layout (route-08: DRC and LVS pass) |
-| Equivalence | proved | sign-off equiv and rtl pass; the equivalence checker proves the final netlist equal to the RTL in 20 s |
+| Equivalence | proved | the equivalence checker proves the final netlist equal to the RTL, with no x setting |
 | Scan | 16 chains, full scan | 16 chains; shift simulation of the final netlist passes |
 | Unknown control outputs after reset | none | none (four-state simulation) |
-| Mutants, coverage | sign-off bars | not yet run on this RTL (route-08: pass) |
 
 ## Open items
 
 | Item | Figure and cause |
 |---|---|
-| whole sign-off run | in progress on the route-10 layout from a clean checkout |
+| whole sign-off run | in progress on route-11 from a clean checkout; route-10's run failed static IR drop (3.12% on VDD) |
 | parity read-modify-write turn | 6 to 7 cycles at full rate, from the read at the macro pins to the write, against the 4 cycles of the statement of work. No read meets an open read-modify-write (the next read of an address comes at least 508 cycles after its write), so nothing needs forwarding, but the figure is not met (specification, Parity) |
-| mutants | the bars pass; the survivors are listed with their reasons in doc/verification.rst |
+| mutants | the bars passed on route-08; the survivors are listed with their reasons in doc/verification.rst |
 
 ## Using the repository
 
