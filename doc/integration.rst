@@ -45,9 +45,9 @@ Clocks
 ============ ============== ============================== ==============================
 Clock        Period         Register arrival at SS         Register arrival at FF
 ============ ============== ============================== ==============================
-``clk_core`` 714.2857 ps    264.0 to 306.6 ps              170.3 to 204.1 ps
-``clk_csr``  1428.5714 ps   258.8 to 265.7 ps              173.0 to 184.0 ps
-``clk_fab``  625 ps         259.6 to 285.4 ps              174.8 to 199.3 ps
+``clk_core`` 714.2857 ps    269.1 to 313.5 ps              173.4 to 217.2 ps
+``clk_csr``  1428.5714 ps   262.7 to 270.9 ps              175.0 to 187.4 ps
+``clk_fab``  625 ps         266.7 to 296.7 ps              180.0 to 210.5 ps
 ``scan_clk`` 10 ns          through the three clock muxes  not used by the budgets
 ============ ============== ============================== ==============================
 

@@ -518,14 +518,14 @@ the east band) by three tiers (the south, middle and north macro rows, parted in
 the middle of the 9 um gaps between the macros). The bands are 26.7 um wide and the
 column pairs 96.9 um (two macro columns and a 30.4 um channel). The south and north
 tiers are 88.5 um tall and the middle one 93.0 um. The scan enable pins per tile, at
-global placement of runs route-09 and route-10, are:
+global placement of the release layout (run route-11), are:
 
 ====== ========= ====== ====== ====== =========
 Tier   West band Pair A Pair B Pair C East band
 ====== ========= ====== ====== ====== =========
-North  645       1,776  1,571  3,965  751
-Middle 1,576     1,582  1,759  1,513  1,339
-South  506       1,172  1,136  2,453  1,058
+North  656       1,778  1,562  3,950  762
+Middle 1,560     1,584  1,763  1,517  1,343
+South  508       1,174  1,110  2,470  1,065
 ====== ========= ====== ====== ====== =========
 
 Inside a tile the pins are split by location, halving the longer side, into groups
@@ -540,12 +540,12 @@ tree.
 ========== ========= ======= ============= ================ =====================
 Level      Cell      Count   Fanout (max)  Span of a group  Farthest load (um)
 ========== ========= ======= ============= ================ =====================
-Leaf       BUFx4f    1,173   20            40 um            27.3
-Second     BUFx6f    157     8             70 um            54.7
-Third      BUFx8     33      8             100 um           53.4
-Tile       BUFx12f   15      5             one tile         60.0
-Column     BUFx12f   5       3             one column       94.2
-Side       BUFx12f   2       2             band and pair    32.7
+Leaf       BUFx4f    1,199   20            40 um            30.8
+Second     BUFx6f    158     8             70 um            47.4
+Third      BUFx8     35      8             100 um           53.0
+Tile       BUFx12f   15      5             one tile         61.0
+Column     BUFx12f   5       3             one column       94.5
+Side       BUFx12f   2       2             band and pair    33.5
 Root       BUFx16f   1       3             the core width   130.5
 Port       BUFx16f   1       1             pin to root      about 140
 ========== ========= ======= ============= ================ =====================
@@ -556,16 +556,24 @@ every tree pin at SS with the case on ``scan_en`` lifted: after global routing i
 stops unless every pin is under 260 ps, and after routing and extraction (the ECO
 stage) unless every pin is under 280 ps. The margins cover the difference between
 the estimates and sign-off's extraction (sign-off read 359 ps where the flow's
-extraction read 373 ps on route-08). The worst pins of run route-10 were:
+extraction read 373 ps on route-08). The worst pins of the release layout
+(route-11) in the flow's own reads were:
 
-================ ============= ==================== ===================
-Level            Placement     Global routing       Extracted routing
-================ ============= ==================== ===================
-Leaf inputs      120.5 ps      144.6 ps             129.6 ps
-Root loads       179.7 ps      120.5 ps             99.3 ps
-Column loads     99.6 ps       114.4 ps             95.4 ps
-Trunk            155.3 ps      104.7 ps             104.4 ps
-================ ============= ==================== ===================
+================ ==================== ===================
+Level            Global routing       Extracted routing
+================ ==================== ===================
+Leaf inputs      152.5 ps             135.6 ps
+Second level     92.6 ps              84.3 ps
+Third level      93.3 ps              93.1 ps
+Tile buffers     60.5 ps              59.6 ps
+Column buffers   104.8 ps             99.5 ps
+Side buffers     31.8 ps              34.1 ps
+Root loads       111.9 ps             103.1 ps
+Trunk            100.5 ps             84.4 ps
+================ ==================== ===================
+
+On route-10, whose tree had the same shape, sign-off's electrical check passed
+every pin at SS; its worst pin was a clock mux input, not the tree.
 
 Clock trees and skew schedule
 -----------------------------
@@ -611,20 +619,22 @@ An early clock gives setup time back as hold time at the fast corner, so the SRA
 offset was chosen with the hold-buffer budget (7% of cell area). Hold is repaired
 with a margin of 5 ps after the tree and 10 ps after global routing, and the ECO
 on the routed design puts a delay buffer before each register input within 6 ps
-of a hold miss at FF. The release database holds 10,196 hold buffers with
-841.9 um2, 4.84% of the 17,402.4 um2 of standard cells (``make check-cells``).
+of a hold miss at FF, with a chain of them where the miss is larger (the
+synchronizer nets, which the flow keeps from repair, are mended only there).
+The release database holds 10,955 hold buffers with 919.3 um2, 5.23% of the
+17,585.7 um2 of standard cells (``make check-cells``).
 
 The achieved arrivals below are offsets from the mean ``clk_core`` arrival at its
 registers, measured on the extracted routing of the release database (run
-release-1.0, whose layout is route-10's rebuilt from a clean checkout) by the
+release-1.0, the layout of route-11 rebuilt from a clean checkout) by the
 project's clock check (``make check-clocks``). Only the slow corner is judged. At
 the fast corner the whole tree is faster, so the offsets shrink with it.
 
 =============== ======= ============================== ==============================
 Group           Offset  Achieved at SS (worst error)   Achieved at FF
 =============== ======= ============================== ==============================
-SRAM clock pins -60 ps  -67.5 to -51.1 ps (8.9 ps)     -55.1 to -27.2 ps
-Loop flops      -10 ps  -9.6 to -2.7 ps (7.3 ps)       -3.3 to +1.6 ps
+SRAM clock pins -60 ps  -67.6 to -51.7 ps (8.3 ps)     -46.3 to -26.6 ps
+Loop flops      -10 ps  -16.4 to -7.5 ps (6.4 ps)      -6.9 to -3.0 ps
 =============== ======= ============================== ==============================
 
 
@@ -676,5 +686,5 @@ first M5 strap of the net over the row can lie up to 5.4 um further in. With M8
 and M9 at a 10.8 um pitch, sign-off of route-10 read 3.12% on VDD and 2.96% on VSS,
 both at a ``clk_fab`` tree buffer at such a row end beside the slot 5 macro (about
 8 mV of the 21.8 mV came from the one-sided rail). M8 and M9 now stand at a 5.4 um
-pitch, which cuts the upper layers' share. They carry no signals, so placement and
-routing are unchanged by it.
+pitch, which cuts the upper layers' share; sign-off's IR check of route-11 read
+1.77% on VDD and 2.18% on VSS.
