@@ -144,8 +144,8 @@ y 62  73, 175, 278                      26, 123, 226, 323
 
 The two rows repeat at y 112 and 162, and again at 212 and 262.
 
-With this feed the static drop of the whole sign-off run on route-08 was 2.89% on VDD
-and 2.59% on VSS, against a limit of 3% per rail (*est.*). Sign-off adds each macro's
+With this feed the static drop of the release sign-off run was 1.77% on VDD
+and 2.18% on VSS, against a limit of 3% per rail (*est.*). Sign-off adds each macro's
 Liberty power to the stated 9 and 5 mW of the two SRAM types, so this figure is
 conservative. A sparser bump array gives more drop, about as the square of the pitch.
 
@@ -191,33 +191,34 @@ worst port of each group is shown.
 ================= ============ ================ ===== ===== ================
 Group             Check        Corner           Flat  Model Model with OCV
 ================= ============ ================ ===== ===== ================
-Intake in         setup slack  SS               98.7  98.7  98.7
-Intake in         hold slack   FF               23.0  23.0  23.0
-Intake out        to output    SS, max          611.5 582.8 612.0
-Intake out        to output    FF, min          283.9 298.6 283.7
-Pass-through in   setup slack  SS               37.4  37.3  37.3
-Pass-through in   hold slack   FF               -2.6  -2.6  -2.6
-Pass-through out  to output    SS, max          537.0 511.7 537.3
-Pass-through out  to output    FF, min          231.5 243.7 231.5
-Egress in         setup slack  SS               42.7  42.7  42.7
-Egress in         hold slack   FF               20.1  20.1  20.1
-Egress out        to output    SS, max          523.3 498.6 523.5
-Egress out        to output    FF, min          230.9 242.9 230.8
-CSR in            setup slack  SS               116.7 116.4 116.4
-CSR in            hold slack   FF               18.5  18.5  18.5
-CSR out           to output    SS, max          770.1 734.6 771.3
-CSR out           to output    FF, min          253.0 266.1 252.8
+Intake in         setup slack  SS               105.0 105.0 105.0
+Intake in         hold slack   FF               9.0   9.0   9.0
+Intake out        to output    SS, max          622.4 593.3 622.9
+Intake out        to output    FF, min          326.6 343.5 326.4
+Pass-through in   setup slack  SS               47.3  47.3  47.3
+Pass-through in   hold slack   FF               -4.3  -4.3  -4.3
+Pass-through out  to output    SS, max          541.2 515.6 541.4
+Pass-through out  to output    FF, min          235.7 248.1 235.7
+Egress in         setup slack  SS               46.7  46.7  46.7
+Egress in         hold slack   FF               24.5  24.5  24.5
+Egress out        to output    SS, max          527.3 502.8 527.9
+Egress out        to output    FF, min          244.4 257.2 244.4
+CSR in            setup slack  SS               125.3 125.3 125.3
+CSR in            hold slack   FF               5.3   5.3   5.3
+CSR out           to output    SS, max          808.4 771.0 809.6
+CSR out           to output    FF, min          262.8 276.6 262.8
 ================= ============ ================ ===== ===== ================
 
 The input checks of the models equal flat timing. The clock-to-output arcs hold no
-OCV derate: read alone, they are 25 to 36 ps early at SS for max and 12 to 15 ps late
+OCV derate: read alone, they are 25 to 37 ps early at SS for max and 12 to 17 ps late
 at FF for min, which hides setup and hold misses at your registers. You must time the
 block's instance with the same 5% cell derates as your own cells (late 1.05, early
 0.95). The models then stay within 1 ps of flat timing.
 
-The pass-through inputs read -2.6 ps of hold at FF here because the comparison has no
+The pass-through inputs read -4.3 ps of hold at FF here because the comparison has no
 input driver. Your driver and wire add more than that, and the block's sign-off, with
-its ``BUFx4_ASAP7_75t_R`` driver, reads at least +6.7 ps of hold over all paths.
+its ``BUFx4_ASAP7_75t_R`` driver, reads at least +3.2 ps of hold over all paths (a
+synchronizer inside the block) and more at every input port.
 
 Port margins at sign-off
 ------------------------
@@ -225,13 +226,14 @@ Port margins at sign-off
 The table gives the worst slack of each port group in flat timing of the release
 database (run release-1.0), at SS for setup and FF for hold, without input drivers.
 Sign-off, with its input driver, read the worst setup slack over all paths at
-+17.6 ps (a pass-through input) and the worst hold slack at +6.7 ps.
++19.0 ps (a pass-through input) and the worst hold slack at +3.2 ps (inside the
+block).
 
 =================== ============= ============
 Group               Setup, SS     Hold, FF
 =================== ============= ============
-Intake in / out     98.7 / 57.3   23.0 / 87.9
-Pass-through in/out 37.4 / 20.7   -2.6 / 47.4
-Egress in / out     42.7 / 64.7   20.1 / 47.4
-CSR in / out        116.7 / 93.8  18.5 / 82.7
+Intake in / out     105.0 / 52.6  9.0 / 140.1
+Pass-through in/out 47.3 / 20.8   -4.3 / 48.5
+Egress in / out     46.7 / 69.2   24.5 / 56.9
+CSR in / out        125.3 / 58.9  5.3 / 91.1
 =================== ============= ============

@@ -28,3 +28,6 @@ route-08,RTL timing fixes (commit 5527df4 flow),routed with the electrical fixes
 route-09,decoded parity read index (ba3d436),routed with the scan enable tree from the floorplan; ECO rerouted tree nets (skew 67 ps) until it kept them,116426,51.4,101.7,29.7,0,-1.5,,0,,,route-09.rst
 route-10,decoded parity read index (ba3d436),routed with hold margin 10 ps and ECO hold at 6 ps; sign-off slack and electrical pass,116544,22.4,95.5,17.8,0,4.6,,0,,,route-10.rst
 make-signoff-01,decoded parity read index (ba3d436),make signoff on route-10 with a planted PARTIAL verdict and a broken netlist: exit 2,,,,,,,,,,,make-signoff-01.rst
+signoff-01,decoded parity read index (ba3d436),whole sign-off of route-10 from a clean checkout: IR drop 3.12% on VDD failed; stopped after 74 minutes,116544,22.4,95.5,17.8,0,6.1,,0,,,signoff-01.rst
+route-11,decoded parity read index (ba3d436),routed with M8 and M9 at 5.4 um and ECO hold on synchronizer nets,118356,33.6,59.5,19.4,0,4.3,,0,,,route-11.rst
+release-1.0,decoded parity read index (ba3d436),make signoff from a clean checkout of f3e1e60: SIGNOFF PASS and every own part passes,118356,40.7,70.6,19.0,0,3.2,,0,,,release-1.0.rst

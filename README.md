@@ -20,14 +20,13 @@ view is [doc/layout.png](doc/layout.png) (`make picture`).
 
 ## Status
 
-The layout of run route-11 (flow of commit `f3e1e60`, RTL of `ba3d436`) closes every
-target that the flow and the project's own checks measure. The whole sign-off run of
-route-10 (signoff-01) failed on static IR drop alone (3.12% on VDD at one row end
-beside a macro), which the denser M8 and M9 mesh of route-11 addresses. The whole
-sign-off run of route-11 from a clean checkout (`make signoff`, run release-1.0) is in
-progress; until it ends with SIGNOFF PASS, the design is **not signed off**. The scan
-enable tree's slew, route-08's one failure, is closed (129.6 ps at worst in sign-off's
-electrical check of route-10 and in the flow's extraction of route-11, 135.6 ps).
+**Signed off.** Release 1.0 is the layout of run route-11, built from a clean checkout
+of commit `f3e1e60` (RTL of `ba3d436`) with `build/` empty. `make signoff` on it gave
+SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
+applicable, each with its reason) and every own part passed: the measurements, the scan
+shift simulation through all 16 chains, equivalence and the hand-off views
+(runs/release-1.0.rst). The release run (`signoff run signoff/pfe.toml --release`) on
+the same files was still running when this commit was made.
 
 **RTL freeze:** the RTL was frozen at commit `1a9c004`. The outline at 62% starting
 utilization is a core of 344.034 by 270.000 um inside a die of 348.354 by 274.320 um
@@ -41,16 +40,15 @@ the checker now proves the final netlist equal to the RTL without any x setting.
 
 ## Targets and results
 
-Figures come from run route-11 (flow of commit `f3e1e60`, RTL of `ba3d436`): the flow's
-reports and the project's own checks on its final files. Sign-off figures are those of
-route-10 (runs/route-10.rst, runs/signoff-01.rst) until the release run ends. runs/
-holds each run's record.
+Figures come from run release-1.0 (commit `f3e1e60`): sign-off's whole run and the
+project's own checks on the same final database. runs/ holds each run's record, and
+runs/signoff.csv the figures that sign-off recorded.
 
 | Target | Limit | Measured |
 |---|---|---|
-| clk_core 1.40 GHz, setup at SS | slack >= 0 | +33.6 ps (flow) |
-| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +19.4 ps, +59.5 ps (flow) |
-| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +6.4 / +4.3 ps (flow) |
+| clk_core 1.40 GHz, setup at SS | slack >= 0 | +40.7 ps (sign-off, mode func) |
+| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +19.0 ps, +70.6 ps (sign-off) |
+| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +3.2 / +3.2 ps (sign-off) |
 | Insertion delay, clk_core / clk_fab | <= 380 ps | 313.5 / 296.7 ps |
 | Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 44.4 / 30.0 / 8.1 ps |
 | SRAM clock pins at -60 ps | within 15 ps at SS | -67.6 to -51.7 ps (worst error 8.3 ps) |
@@ -58,23 +56,26 @@ holds each run's record.
 | Hold buffers | < 7% of cell area | 5.23% (10,955 buffers, 919.3 of 17,585.7 um2) |
 | SLVT cells | <= 32% | 12.76% (15,108 of 118,356) |
 | Starting utilization | 62% | 61.69% |
-| Aspect ratio | 1:1 to 1.3:1 | 1.274 |
-| Signal layers | M1 to M7, M8/M9 power only | as required |
-| Static IR drop | <= 3% per rail | route-10: VDD 3.12% (fail), VSS 2.96%; route-11 in the release run |
-| Slew, capacitance | <= 320 ps, Liberty limits | route-10 sign-off: pass, worst slew 309.8 ps (the clk_fab mux input, SS) |
+| Aspect ratio, die area | 1:1 to 1.3:1, 95,560 to 95,561 um2 | 1.274, 95,560.5 um2 |
+| Signal layers | M1 to M7, M8/M9 power only | as required (sign-off routing) |
+| Static IR drop | <= 3% per rail | VDD 1.77%, VSS 2.18% (estimate: typical-only SRAM models) |
+| Slew, capacitance | <= 320 ps, Liberty limits | worst slew 266 ps (clk_fab mux input), cap 12.4 of 23.0 fF |
 | Sustained intake | >= 0.999 x 51.2 x 6/8 GB/s | 38.381 GB/s (0.9995), bench workload |
 | Router violations | 0 | 0 |
-| Equivalence | proved | the equivalence checker proves the final netlist equal to the RTL, with no x setting |
+| DRC, LVS | no class beyond stock / clean | pass (DRC on 196 of 980 windows), pass |
+| Equivalence | proved | sign-off equiv and rtl pass; the equivalence checker proves the final netlist equal to the RTL with no x setting |
 | Scan | 16 chains, full scan | 16 chains; shift simulation of the final netlist passes |
 | Unknown control outputs after reset | none | none (four-state simulation) |
+| Mutants, coverage | sign-off bars | 28 of 30 and 17 of 20 caught; lines 99.7%, branches 98.6% |
+| Power | reported | 294.2 mW at TT on the workload (estimate) |
 
 ## Open items
 
 | Item | Figure and cause |
 |---|---|
-| whole sign-off run | in progress on route-11 from a clean checkout; route-10's run failed static IR drop (3.12% on VDD) |
 | parity read-modify-write turn | 6 to 7 cycles at full rate, from the read at the macro pins to the write, against the 4 cycles of the statement of work. No read meets an open read-modify-write (the next read of an address comes at least 508 cycles after its write), so nothing needs forwarding, but the figure is not met (specification, Parity) |
-| mutants | the bars passed on route-08; the survivors are listed with their reasons in doc/verification.rst |
+| mutants | the bars pass; the two survivors are listed with their reasons in doc/verification.rst |
+| hold margin | the worst hold path, +3.2 ps at FF, is the fab reset synchronizer's second stage behind two ECO delay buffers; the ECO's margin is 6 ps in the flow's extraction |
 
 ## Using the repository
 
