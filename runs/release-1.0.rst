@@ -150,4 +150,16 @@ Hand-off views read back               GDS, LEF, Liberty SS and FF      pass
 Release run
 -----------
 
-RELEASE_RESULT
+``signoff run signoff/pfe.toml --release -j 4 --out build/signoff-release`` on
+the same checkout and files, after the run above had written runs/signoff.csv,
+took 91 minutes and ended::
+
+    PASS  mutants      2 of 2 items passed, 5210 s
+    PASS  drc          3 of 3 items passed, 5447 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure lay within the record's bounds, and no item was open.

@@ -31,3 +31,4 @@ make-signoff-01,decoded parity read index (ba3d436),make signoff on route-10 wit
 signoff-01,decoded parity read index (ba3d436),whole sign-off of route-10 from a clean checkout: IR drop 3.12% on VDD failed; stopped after 74 minutes,116544,22.4,95.5,17.8,0,6.1,,0,,,signoff-01.rst
 route-11,decoded parity read index (ba3d436),routed with M8 and M9 at 5.4 um and ECO hold on synchronizer nets,118356,33.6,59.5,19.4,0,4.3,,0,,,route-11.rst
 release-1.0,decoded parity read index (ba3d436),make signoff from a clean checkout of f3e1e60: SIGNOFF PASS and every own part passes,118356,40.7,70.6,19.0,0,3.2,,0,,,release-1.0.rst
+release-1.0-release,decoded parity read index (ba3d436),signoff run --release on the release-1.0 files: SIGNOFF PASS with the record compared,118356,40.7,70.6,19.0,0,3.2,,0,,,release-1.0.rst

@@ -26,7 +26,8 @@ SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and rec
 applicable, each with its reason) and every own part passed: the measurements, the scan
 shift simulation through all 16 chains, equivalence and the hand-off views
 (runs/release-1.0.rst). The release run (`signoff run signoff/pfe.toml --release`) on
-the same files was still running when this commit was made.
+the same files also gave SIGNOFF PASS (29 passed, the record among them; frozen, antenna,
+rebuilt, levels and faults not applicable).
 
 **RTL freeze:** the RTL was frozen at commit `1a9c004`. The outline at 62% starting
 utilization is a core of 344.034 by 270.000 um inside a die of 348.354 by 274.320 um
