@@ -214,18 +214,91 @@ slots_read                 out   pulse: the stripe no longer needs slots 0 and 1
 ========================== ===== ============================================================
 
 The parity unit rebuilds each row of every page from stage A, trailer included, and
-handles each complete pair by its page index: pages 0 and 1 nothing, page 2 reads the
-pair from slots 0 and 1 and writes the XOR of the three, pages 3 onwards read, XOR and
-write the parity pair. Stage A is registered once inside the unit, with the decode of
-each beat, and the write decision is a register, so one more cycle passes from a beat to
-the reads and writes it causes. ``hold`` rises early enough that four more beats after it
-still fit. The first read of slot 0 or 1 for a stripe waits four cycles after the last
-row of page 0 or 1, so that it never meets that slot's trailer writes, and an assertion
-in the slot checks it. At a close marker with one or two pages, it runs a pass over the 256 pairs that
-writes slot 0 XOR slot 1 (slot 1 taken as zero for one page). ``slots_read`` follows the
-last read of slots 0 and 1 for the stripe (the end of page 2, or of that pass), and
-``parity_done`` the last parity write. The fill pointer has already waited for the
-previous parity page before page 2 or a short close reaches the unit.
+handles each pair by its page index: pages 0 and 1 nothing, page 2 reads the pair from
+slots 0 and 1 and writes the XOR of the three, pages 3 onwards read, XOR and write the
+parity pair. A pair's read is issued only once all its bytes have reached the unit's
+input stage, and from the read at the macro pins to the write at the macro pins the
+pair always takes three ``clk_core`` cycles. Every wait (intake gaps, a slot read
+behind egress reads, a read waiting for a free port) falls before the read.
+
+Pair queue
+~~~~~~~~~~
+
+The bytes of a pair collect in one entry of a ring of ``DEPTH`` entries (6). An entry
+holds the pair's 64 bytes, its address and a flag for page 2 (read from the slots).
+Pair 254 is known by its address, and its odd row is trailer row 509. The fill pointer names the entry of
+the open pair, the one that the next row completes. Lanes of the input stage are
+written into that entry, and wrapped lanes that start the next pair into the entry
+after it. Every lane of every row arrives exactly once (padding included), so an entry
+needs no clearing. A pair is complete when its odd row, or row 508, completes, and the
+fill pointer then moves on. Completed entries wait in order for their read, and an
+entry is freed in the cycle that its write data is formed.
+
+The trailer pair (rows 510 and 511) takes no entry. It is read right after pair 254,
+in pair order, and its write data is the read data XOR trailer rows 510 and 511.
+The trailer stays frozen from row 508 until the trailer pair's write data is formed,
+and trailer entries of the next page wait in side registers meanwhile.
+
+``hold`` rises when the completed entries leave room for fewer pairs than the beats
+already under way can complete. A beat that the fill pointer issues reaches stage A three
+cycles later, and ``hold`` is a register, so besides the beat at stage A four more beats
+can arrive after ``hold`` is computed. Four beats complete at most four rows. That is two
+pairs, or three when the row at stage A (or the last row seen there) is 504 or later,
+because row 508 completes pair 254 and row 1 of the next page completes pair 0. The room
+is ``DEPTH - 1`` less the completed entries not yet freed, since the open pair always
+keeps its entry, and the pair that the beat at stage A completes is counted as well.
+With five entries the hold rose so often that the sustained intake fell to 37.0 GB/s in
+the workload run, so the ring has six (38.43 GB/s). The checker of the bench fails if a
+pair completes while the ring is full.
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table follows a pair of page 3 onwards whose last byte is at stage A in cycle 0,
+with the port free. Edge ``n`` is the clock edge that starts cycle ``n``.
+
+===== ================================================================================
+Cycle What happens
+===== ================================================================================
+0     stage A holds the beat that completes the odd row (or row 508)
+1     the input stage holds it; the pair is complete, and if it heads the read order
+      and no write is due at edge 3, the read is issued (``read_pins`` loads at edge 2)
+2     ``read_pins`` and ``read_addr`` at the macro pins; the last lanes are in the entry
+3     edge 3 is the read at the macro pins; ``parity_back`` marks the read data
+4     ``cap`` holds the read data; the write data is formed as ``cap`` XOR the entry's
+      bytes (XOR the trailer rows for pairs 254 and 255), and the entry is freed
+5     ``wr_valid``, ``wr_addr`` and ``wr_data`` at the macro pins
+6     edge 6 is the write at the macro pins: the turn is 3 cycles
+===== ================================================================================
+
+A page 2 pair raises the slot request ``pr_req0`` and ``pr_req1`` in cycle 2 instead.
+The slots grant it in the first cycle ``g`` in which neither has an egress read, sample
+it at edge ``g + 1``, and from there the pair follows rows 3 to 6 of the table: its write
+reaches the parity macros at edge ``g + 4``, three cycles after the read at the slot
+pins. A stripe of one or two pages runs a pass over pairs 0 to 255 through the same
+slot request (slot 1 taken as zero for one page), with no entries, and each pass write
+is the read data alone, again three cycles after its read.
+
+Writes keep their cycle. A parity read is issued in cycle ``c`` for edge ``c + 2`` only
+if ``cap`` is empty in cycle ``c``, because a full ``cap`` means a write at edge ``c + 2``.
+Reads follow pair order one at a time, and a parity read is not issued while a slot
+request waits for its grant, so no macro sees two accesses in one cycle. After an intake
+gap a read can wait two cycles for a cycle with no write, and up to three pairs then
+stand between read and write (one at the macro outputs, one in ``cap`` and one in the
+write register). The macro output holds only until the next read, so each stage moves
+one step every cycle and never stalls.
+
+Every parity address is written once per page, and pages of a stripe are at least
+509 rows apart, so a read never meets a write in flight to its own address (the
+specification shows each case). The unit has no forwarding path, and the bench fails
+any read that meets one.
+
+The first read of slot 0 or 1 for a stripe waits four cycles after the last row of
+page 0 or 1, so that it never meets that slot's trailer writes, and an assertion in
+the slot checks it. ``slots_read`` follows the last read of slots 0 and 1 for the
+stripe (the trailer pair of page 2, or the end of the pass), and ``parity_done`` the
+last parity write. The fill pointer has already waited for the previous parity page
+before page 2 or a short close reaches the unit.
 
 Extent: pfe_extent (core_clk)
 -----------------------------
