@@ -1,6 +1,7 @@
 // Parity page
 module pfe_parity #(
-  parameter int SLOTS = 6
+  parameter int SLOTS = 6,
+  parameter int DEPTH = 6
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -33,19 +34,22 @@ module pfe_parity #(
 );
 
   localparam logic [8:0] LAST_ROW = 9'd508;
+  localparam logic [8:0] END_ROWS = 9'd504;
   localparam logic [7:0] LAST_PAIR = 8'd254;
   localparam logic [7:0] TRAILER_PAIR = 8'd255;
   localparam logic [2:0] LAST_PAGE = 3'(SLOTS - 1);
-  localparam int ACCS = 3;
-  localparam logic [2:0] TAG_TRAILER = 3'd3;
-  localparam logic [2:0] TAG_PASS = 3'd4;
-  localparam logic [7:0] HOLD_PAIR = 8'd252;
+  localparam int INDEX = $clog2(DEPTH);
+  localparam int COUNT = $clog2(DEPTH + 1);
+  localparam logic [COUNT-1:0] ROOM = COUNT'(DEPTH - 1);
 
-  // Map pairs to accumulators
-  // A page has 255 data pairs, a multiple of three, so the pair number alone gives
-  // consecutive accumulators to consecutive pairs across a page boundary.
-  function automatic logic [1:0] pair_slot(input logic [7:0] pair);
-    return 2'(pair % 8'd3);
+  // Kinds of a read
+  localparam logic [1:0] KIND_PAIR = 2'd0;
+  localparam logic [1:0] KIND_LAST = 2'd1;
+  localparam logic [1:0] KIND_TRAILER = 2'd2;
+  localparam logic [1:0] KIND_PASS = 2'd3;
+
+  function automatic logic [INDEX-1:0] step(input logic [INDEX-1:0] index);
+    return (index == INDEX'(DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
   // Beat decode at stage A
@@ -58,134 +62,102 @@ module pfe_parity #(
   logic [8:0]  lo_row;
   logic        hi_job;
   logic        lo_job;
-  logic [1:0]  hi_index;
-  logic [1:0]  lo_index;
   logic        row_done;
   logic        end_done;
-  logic [ACCS-1:0] to_hi;
-  logic [ACCS-1:0] to_lo;
-  logic [ACCS-1:0] pair_end;
-  logic [ACCS-1:0] odd_end;
-  logic [63:0]  lanes [ACCS];
+  logic        pair_end;
 
   // Input stage
-  logic [255:0] in_data;
-  logic [63:0]  in_lanes [ACCS];
-  logic [ACCS-1:0] in_to_hi;
-  logic [ACCS-1:0] in_to_lo;
-  logic [2:0]   in_target_page [ACCS];
-  logic [7:0]   in_target_pair [ACCS];
-  logic [ACCS-1:0] in_pair_end;
+  logic         in_hi_job;
+  logic         in_lo_job;
+  logic         in_pair_end;
   logic         in_end_done;
   logic         in_trailer_arm;
   logic         in_settle_start;
-  logic [2:0]   in_page;
-  logic [13:0]  in_offset;
   logic         in_start_event;
   logic         in_wrap_cont;
   logic         in_row0_cont;
   logic         in_pad_event;
   logic         in_close_long;
   logic         in_close_short;
+  logic [255:0] in_data;
+  logic [31:0]  in_hi_lanes;
+  logic [31:0]  in_lo_lanes;
+  logic         in_hi_odd;
+  logic         in_lo_odd;
+  logic [7:0]   in_hi_pair;
+  logic [7:0]   in_lo_pair;
+  logic         in_hi_slot;
+  logic         in_lo_slot;
+  logic [2:0]   in_page;
+  logic [13:0]  in_offset;
   logic         in_close_both;
 
-  // Accumulators and their jobs
-  logic [511:0] acc [ACCS];
-  logic [ACCS-1:0] busy;
-  logic [2:0]   job_page [ACCS];
-  logic [7:0]   job_pair [ACCS];
-  logic [ACCS-1:0] started;
-  logic [ACCS-1:0] complete;
-  logic [ACCS-1:0] sched;
-  logic [ACCS-1:0] merged;
-  logic [ACCS-1:0] form;
-  logic         form_last;
+  // Pair queue
+  logic [511:0]     entry_data [DEPTH];
+  logic [7:0]       entry_pair [DEPTH];
+  logic [DEPTH-1:0] entry_slot;
+  logic [INDEX-1:0] fill_ptr;
+  logic [INDEX-1:0] lo_entry;
+  logic [INDEX-1:0] read_ptr;
+  logic [COUNT-1:0] q_held;
+  logic [COUNT-1:0] q_ready;
+  logic [COUNT-1:0] held_next;
+  logic             q_push;
+  logic             q_free;
+  logic [DEPTH-1:0] hi_sel;
+  logic [DEPTH-1:0] lo_sel;
+  logic [63:0]      lane_write [DEPTH];
 
-  logic [511:0] acc_next [ACCS];
-  logic [ACCS-1:0] busy_next;
-  logic [2:0]   job_page_next [ACCS];
-  logic [7:0]   job_pair_next [ACCS];
-  logic [ACCS-1:0] started_next;
-  logic [ACCS-1:0] complete_next;
-  logic [ACCS-1:0] sched_next;
-  logic [ACCS-1:0] merged_next;
-  logic [ACCS-1:0] form_next;
-  logic         form_last_next;
-
-  logic [ACCS-1:0] to_any;
-  logic [ACCS-1:0] own;
-  logic [ACCS-1:0] fresh_bytes;
-  logic [511:0] bytes [ACCS];
-  logic [ACCS-1:0] keep;
-  logic [ACCS-1:0] final_bytes;
-  logic [ACCS-1:0] avail;
-  logic [ACCS-1:0] fresh;
-  logic [ACCS-1:0] cap_soon;
-  logic [ACCS-1:0] form_check;
-  logic         form_trailer;
-  logic         form_pass;
-  logic         form_any;
-
-  // Job order pointers
-  logic         assign_valid;
-  logic [2:0]   assign_page;
-  logic [7:0]   assign_pair;
-  logic         next_valid;
-  logic [2:0]   next_page;
-  logic [7:0]   next_pair;
-  logic [1:0]   next_index;
-  logic         new_any;
-  logic [2:0]   new_page;
-  logic [7:0]   new_pair;
-
-  logic         read_valid;
-  logic [2:0]   read_page;
-  logic [7:0]   read_pair;
-  logic         read_trailer;
-  logic [1:0]   read_index;
-  logic         read_match;
-  logic         read_ready;
-  logic         read_slot;
-  logic [2:0]   read_tag;
+  // Read order
+  logic         trailer_next;
+  logic         trailer_slot;
+  logic         head_valid;
+  logic         head_slot;
+  logic [7:0]   head_pair;
+  logic [1:0]   head_kind;
+  logic         take_entry;
   logic         issue_parity;
   logic         issue_slot;
 
   // Parity read pipeline
-  logic         read_pins;
-  logic [7:0]   read_addr;
-  logic [2:0]   read_pins_tag;
-  logic         parity_back;
-  logic [7:0]   parity_back_addr;
-  logic [2:0]   parity_back_tag;
+  logic             read_pins;
+  logic [7:0]       read_addr;
+  logic [1:0]       read_kind;
+  logic [INDEX-1:0] read_entry;
+  logic             parity_back;
+  logic [7:0]       parity_back_addr;
+  logic [1:0]       parity_back_kind;
+  logic [INDEX-1:0] parity_back_entry;
 
   // Slot read channel
-  logic         slot_req;
-  logic [7:0]   slot_addr;
-  logic         slot_both;
-  logic [2:0]   slot_tag;
-  logic         slot_grant;
-  logic         channel_free;
-  logic         slot_back;
-  logic [7:0]   slot_back_addr;
-  logic [2:0]   slot_back_tag;
-  logic         slot_back_both;
+  logic             slot_req;
+  logic [7:0]       slot_addr;
+  logic             slot_both;
+  logic [1:0]       slot_kind;
+  logic [INDEX-1:0] slot_entry;
+  logic             slot_grant;
+  logic             channel_free;
+  logic             slot_back;
+  logic [7:0]       slot_back_addr;
+  logic [1:0]       slot_back_kind;
+  logic [INDEX-1:0] slot_back_entry;
+  logic             slot_back_both;
 
   // Returned read data
-  logic         cap_valid;
-  logic [2:0]   back_tag;
-  logic [ACCS-1:0] cap_acc;
-  logic         cap_trailer;
-  logic         cap_pass;
-  logic [7:0]   cap_addr;
-  logic [511:0] cap;
+  logic             cap_valid;
+  logic [7:0]       cap_addr;
+  logic [1:0]       cap_kind;
+  logic [INDEX-1:0] cap_entry;
+  logic [511:0]     cap;
 
   // Write register
+  logic         form_trailer;
+  logic         form_pass;
+  logic [511:0] entry_bytes;
+  logic [511:0] wr_data_next;
   logic         wr_valid;
   logic [7:0]   wr_addr;
   logic [511:0] wr_data;
-  logic [511:0] wr_data_next;
-  logic [7:0]   wr_addr_next;
-  logic         cap_used;
 
   // Trailer pair job
   logic         trailer_armed;
@@ -219,6 +191,9 @@ module pfe_parity #(
   logic         pass_issue;
   logic         idle;
   logic         finish;
+  logic [8:0]   seen_row;
+  logic         end_rows;
+  logic         room_short;
   logic         hold_next;
 
   // SRAM port
@@ -242,30 +217,16 @@ module pfe_parity #(
   assign lo_row = fbA_wrap ? 9'd0 : fbA_row + 9'd1;
   assign hi_job = |hi_lanes & (fbA_page >= 3'd2);
   assign lo_job = |lo_lanes & (lo_page >= 3'd2);
-  assign hi_index = pair_slot(fbA_row[8:1]);
-  assign lo_index = pair_slot(lo_row[8:1]);
   assign row_done = beat & fbA_mask[31];
   assign end_done = row_done & (fbA_row == LAST_ROW);
-
-  // Route lanes to the accumulators
-  // Lanes 31:0 of an entry go to the even row of the pair, lanes 63:32 to the odd row.
-  always_comb begin
-    for (int k = 0; k < ACCS; k++) begin
-      to_hi[k] = hi_job & (hi_index == 2'(k));
-      to_lo[k] = lo_job & (lo_index == 2'(k));
-      pair_end[k] = to_hi[k] & row_done & (fbA_row[0] | (fbA_row == LAST_ROW));
-      odd_end[k] = to_hi[k] & row_done & fbA_row[0];
-      lanes[k][31:0] = ((to_hi[k] & ~fbA_row[0]) ? hi_lanes : 32'd0) | ((to_lo[k] & ~lo_row[0]) ? lo_lanes : 32'd0);
-      lanes[k][63:32] = ((to_hi[k] & fbA_row[0]) ? hi_lanes : 32'd0) | ((to_lo[k] & lo_row[0]) ? lo_lanes : 32'd0);
-    end
-  end
+  assign pair_end = hi_job & row_done & (fbA_row[0] | (fbA_row == LAST_ROW));
 
   // Register the decoded beat
   always_ff @(posedge clk) begin
     if (rst) begin
-      in_to_hi <= '0;
-      in_to_lo <= '0;
-      in_pair_end <= '0;
+      in_hi_job <= 1'b0;
+      in_lo_job <= 1'b0;
+      in_pair_end <= 1'b0;
       in_end_done <= 1'b0;
       in_trailer_arm <= 1'b0;
       in_settle_start <= 1'b0;
@@ -276,8 +237,8 @@ module pfe_parity #(
       in_close_long <= 1'b0;
       in_close_short <= 1'b0;
     end else begin
-      in_to_hi <= to_hi;
-      in_to_lo <= to_lo;
+      in_hi_job <= hi_job;
+      in_lo_job <= lo_job;
       in_pair_end <= pair_end;
       in_end_done <= end_done;
       in_trailer_arm <= end_done & (fbA_page >= 3'd2);
@@ -293,208 +254,99 @@ module pfe_parity #(
 
   always_ff @(posedge clk) begin
     in_data <= fbA_data;
+    in_hi_lanes <= hi_lanes;
+    in_lo_lanes <= lo_lanes;
+    in_hi_odd <= fbA_row[0];
+    in_lo_odd <= lo_row[0];
+    in_hi_pair <= fbA_row[8:1];
+    in_lo_pair <= lo_row[8:1];
+    in_hi_slot <= (fbA_page == 3'd2);
+    in_lo_slot <= (lo_page == 3'd2);
     in_page <= fbA_page;
     in_offset <= {fbA_row, fbA_split};
     in_close_both <= (fbA_pages == 4'd2);
-    for (int k = 0; k < ACCS; k++) begin
-      in_lanes[k] <= lanes[k];
-      in_target_page[k] <= to_hi[k] ? fbA_page : lo_page;
-      in_target_pair[k] <= to_hi[k] ? fbA_row[8:1] : lo_row[8:1];
-    end
   end
 
-  // Match bytes to the accumulator jobs
-  always_comb begin
-    for (int k = 0; k < ACCS; k++) begin
-      to_any[k] = in_to_hi[k] | in_to_lo[k];
-      own[k] = to_any[k] & busy[k] & (job_page[k] == in_target_page[k]) & (job_pair[k] == in_target_pair[k]);
-      fresh_bytes[k] = to_any[k] & ~own[k];
-      for (int lane = 0; lane < 64; lane++)
-        bytes[k][8*lane +: 8] = in_lanes[k][lane] ? in_data[8*(lane % 32) +: 8] : 8'd0;
-      avail[k] = ~busy[k] | form[k];
-    end
-  end
+  // Write the lanes into the open pair
+  // Lanes that wrap past an odd row, or past row 508, start the next pair in the next entry.
+  assign lo_entry = in_pair_end ? step(fill_ptr) : fill_ptr;
 
-  assign form_trailer = cap_trailer;
-  assign form_pass = cap_pass;
-  assign form_any = |form | form_trailer | form_pass;
-
-  // Pick the next job to assign
-  assign new_any = |fresh_bytes;
   always_comb begin
-    new_page = in_target_page[0];
-    new_pair = in_target_pair[0];
-    for (int k = 1; k < ACCS; k++) begin
-      if (fresh_bytes[k]) begin
-        new_page = in_target_page[k];
-        new_pair = in_target_pair[k];
+    for (int e = 0; e < DEPTH; e++) begin
+      hi_sel[e] = in_hi_job & (fill_ptr == INDEX'(e));
+      lo_sel[e] = in_lo_job & (lo_entry == INDEX'(e));
+      for (int lane = 0; lane < 32; lane++) begin
+        lane_write[e][lane] = (hi_sel[e] & ~in_hi_odd & in_hi_lanes[lane]) | (lo_sel[e] & ~in_lo_odd & in_lo_lanes[lane]);
+        lane_write[e][32 + lane] = (hi_sel[e] & in_hi_odd & in_hi_lanes[lane]) | (lo_sel[e] & in_lo_odd & in_lo_lanes[lane]);
       end
-    end
-  end
-
-  always_comb begin
-    if (assign_valid) begin
-      next_valid = 1'b1;
-      next_page = assign_page;
-      next_pair = assign_pair;
-    end else begin
-      next_valid = new_any;
-      next_page = new_page;
-      next_pair = 8'd0;
-    end
-  end
-
-  assign next_index = pair_slot(next_pair);
-
-  // Assign pairs ahead of their bytes
-  // Pair 0 of a page is assigned only with its first byte, because the stripe may close before it.
-  always_comb begin
-    for (int k = 0; k < ACCS; k++)
-      fresh[k] = next_valid & (next_index == 2'(k)) & avail[k] & ((next_pair != 8'd0) | fresh_bytes[k]);
-  end
-
-  // Choose the next read in job order
-  assign read_trailer = (read_pair == TRAILER_PAIR);
-  assign read_slot = (read_page == 3'd2);
-  assign read_tag = read_trailer ? TAG_TRAILER : {1'b0, read_index};
-  // The accumulator of the read's pair, selected by a decode: read_index only counts
-  // 0 to 2 (asserted below), and an index past the last accumulator matches nothing.
-  always_comb begin
-    read_match = 1'b0;
-    for (int k = 0; k < ACCS; k++)
-      if (read_index == 2'(k))
-        read_match = busy[k] & (job_page[k] == read_page) & (job_pair[k] == read_pair);
-  end
-  assign read_ready = read_valid & (read_trailer
-                    ? (trailer_armed & (trailer_page == read_page))
-                    : read_match);
-
-  assign slot_grant = slot_req & pr_gnt0 & (pr_gnt1 | ~slot_both);
-  assign channel_free = ~slot_req | slot_grant;
-  assign issue_parity = read_ready & ~read_slot & ~form_any & parity_free & channel_free;
-  assign issue_slot = read_ready & read_slot & parity_free & settle_ok & channel_free;
-  assign pass_issue = pass_active & ~pass_addr[8] & parity_free & settle_ok & channel_free;
-
-  // Next state of the accumulators
-  // A free accumulator holds zero, so the datapath needs no assignment decode: an accumulator
-  // that is written out in this cycle restarts from the bytes of its next job, if any.
-  always_comb begin
-    for (int k = 0; k < ACCS; k++) begin
-      keep[k] = busy[k] & ~form[k];
-      final_bytes[k] = form[k] & ~complete[k];
-      acc_next[k] = (keep[k] ? acc[k] : 512'd0) ^ (final_bytes[k] ? 512'd0 : bytes[k])
-                  ^ ((cap_acc[k] & ~form[k]) ? cap : 512'd0);
-      if (fresh[k]) begin
-        busy_next[k] = 1'b1;
-        job_page_next[k] = next_page;
-        job_pair_next[k] = next_pair;
-        started_next[k] = fresh_bytes[k];
-        complete_next[k] = fresh_bytes[k] & in_pair_end[k];
-        sched_next[k] = 1'b0;
-        merged_next[k] = 1'b0;
-      end else begin
-        busy_next[k] = busy[k] & ~form[k];
-        job_page_next[k] = job_page[k];
-        job_pair_next[k] = job_pair[k];
-        started_next[k] = started[k] | to_any[k];
-        complete_next[k] = complete[k] | in_pair_end[k];
-        sched_next[k] = sched[k] | (issue_parity & (read_tag == 3'(k)))
-                      | (slot_grant & (slot_tag == 3'(k)));
-        merged_next[k] = merged[k] | cap_acc[k];
-      end
-    end
-  end
-
-  // Decide the writes a cycle ahead
-  // A pair is written out once its bytes and its read data are all in. The decision is taken from
-  // the beat at stage A and the read coming back, and registered, so that it reaches the 512-bit
-  // write register and the accumulators from a flip-flop.
-  always_comb begin
-    form_last_next = 1'b0;
-    for (int k = 0; k < ACCS; k++) begin
-      cap_soon[k] = (parity_back & (parity_back_tag == 3'(k))) | (slot_back & (slot_back_tag == 3'(k)));
-      form_next[k] = busy[k] & ~form[k] & (complete[k] | in_pair_end[k] | odd_end[k])
-                   & (merged[k] | cap_acc[k] | cap_soon[k]);
-      if (form_next[k] && job_pair[k] == LAST_PAIR)
-        form_last_next = 1'b1;
-      form_check[k] = busy[k] & (complete[k] | (own[k] & in_pair_end[k] & ~in_end_done)) & (merged[k] | cap_acc[k]);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < ACCS; k++) begin
-      acc[k] <= acc_next[k];
-      job_page[k] <= job_page_next[k];
-      job_pair[k] <= job_pair_next[k];
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int lane = 0; lane < 64; lane++)
+        if (lane_write[e][lane])
+          entry_data[e][8*lane +: 8] <= in_data[8*(lane % 32) +: 8];
+      if (hi_sel[e]) begin
+        entry_pair[e] <= in_hi_pair;
+        entry_slot[e] <= in_hi_slot;
+      end else if (lo_sel[e]) begin
+        entry_pair[e] <= in_lo_pair;
+        entry_slot[e] <= in_lo_slot;
+      end
     end
   end
+
+  // Count the completed pairs
+  assign q_push = in_pair_end;
+  assign held_next = q_held + COUNT'(q_push) - COUNT'(q_free);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      busy <= '0;
-      started <= '0;
-      complete <= '0;
-      sched <= '0;
-      merged <= '0;
-      form <= '0;
-      form_last <= 1'b0;
+      fill_ptr <= '0;
+      q_held <= '0;
+      q_ready <= '0;
     end else begin
-      busy <= busy_next;
-      started <= started_next;
-      complete <= complete_next;
-      sched <= sched_next;
-      merged <= merged_next;
-      form <= form_next;
-      form_last <= form_last_next;
+      if (q_push)
+        fill_ptr <= step(fill_ptr);
+      q_held <= held_next;
+      q_ready <= q_ready + COUNT'(q_push) - COUNT'(take_entry);
     end
   end
 
-  // Advance the assignment pointer
-  always_ff @(posedge clk) begin
-    if (rst || finish) begin
-      assign_valid <= 1'b0;
-      assign_page <= 3'd0;
-      assign_pair <= 8'd0;
-    end else if (|fresh) begin
-      if (next_pair == LAST_PAIR) begin
-        assign_valid <= (next_page != LAST_PAGE);
-        assign_page <= next_page + 3'd1;
-        assign_pair <= 8'd0;
-      end else begin
-        assign_valid <= 1'b1;
-        assign_page <= next_page;
-        assign_pair <= next_pair + 8'd1;
-      end
-    end
-  end
+  // Choose the next read in pair order
+  // The trailer pair has no entry and follows pair 254 at once.
+  assign head_valid = trailer_next | (q_ready != '0);
+  assign head_slot = trailer_next ? trailer_slot : entry_slot[read_ptr];
+  assign head_pair = trailer_next ? TRAILER_PAIR : entry_pair[read_ptr];
+  assign head_kind = trailer_next ? KIND_TRAILER : ((head_pair == LAST_PAIR) ? KIND_LAST : KIND_PAIR);
 
-  // Advance the read pointer
-  // The accumulator of the read pair counts along with it (pair mod 3), and the trailer pair
-  // is read with the tag TAG_TRAILER, so its count does not matter.
+  // Issue reads
+  // A full cap register means a parity write at the edge that a read issued now would use.
+  assign slot_grant = slot_req & pr_gnt0 & (pr_gnt1 | ~slot_both);
+  assign channel_free = ~slot_req | slot_grant;
+  assign issue_parity = head_valid & ~head_slot & parity_free & channel_free & ~cap_valid;
+  assign issue_slot = head_valid & head_slot & parity_free & settle_ok & channel_free;
+  assign pass_issue = pass_active & ~pass_addr[8] & parity_free & settle_ok & channel_free;
+  assign take_entry = (issue_parity | issue_slot) & ~trailer_next;
+
   always_ff @(posedge clk) begin
-    if (rst || finish) begin
-      read_valid <= 1'b0;
-      read_page <= 3'd0;
-      read_pair <= 8'd0;
-      read_index <= 2'd0;
+    if (rst) begin
+      read_ptr <= '0;
+      trailer_next <= 1'b0;
     end else if (issue_parity || issue_slot) begin
-      if (read_trailer) begin
-        read_valid <= (read_page != LAST_PAGE);
-        read_page <= read_page + 3'd1;
-        read_pair <= 8'd0;
-        read_index <= 2'd0;
-      end else if (read_pair == LAST_PAIR) begin
-        read_pair <= TRAILER_PAIR;
+      if (trailer_next) begin
+        trailer_next <= 1'b0;
       end else begin
-        read_pair <= read_pair + 8'd1;
-        read_index <= (read_index == 2'd2) ? 2'd0 : read_index + 2'd1;
+        read_ptr <= step(read_ptr);
+        trailer_next <= (head_kind == KIND_LAST);
       end
-    end else if (!read_valid && (|fresh) && next_pair == 8'd0) begin
-      read_valid <= 1'b1;
-      read_page <= next_page;
-      read_pair <= 8'd0;
-      read_index <= 2'd0;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((issue_parity || issue_slot) && !trailer_next)
+      trailer_slot <= head_slot;
   end
 
   // Read the parity pair
@@ -508,12 +360,14 @@ module pfe_parity #(
     end
   end
 
-  // The address follows the read pointer in every cycle and is used only with read_pins.
+  // The fields follow the read order in every cycle and are used only with read_pins.
   always_ff @(posedge clk) begin
-    read_addr <= read_pair;
-    read_pins_tag <= read_tag;
+    read_addr <= head_pair;
+    read_kind <= head_kind;
+    read_entry <= read_ptr;
     parity_back_addr <= read_addr;
-    parity_back_tag <= read_pins_tag;
+    parity_back_kind <= read_kind;
+    parity_back_entry <= read_entry;
   end
 
   // Read slots 0 and 1 together
@@ -526,19 +380,20 @@ module pfe_parity #(
       slot_req <= 1'b0;
   end
 
-  // Load the request fields whenever the channel is free, from the pass or the read pointer.
+  // Load the request fields whenever the channel is free, from the pass or the read order.
   // They matter only while slot_req is high, and only the pass can issue while it is active.
   always_ff @(posedge clk) begin
     if (channel_free) begin
       if (pass_active) begin
         slot_addr <= pass_addr[7:0];
         slot_both <= pass_both;
-        slot_tag <= TAG_PASS;
+        slot_kind <= KIND_PASS;
       end else begin
-        slot_addr <= read_pair;
+        slot_addr <= head_pair;
         slot_both <= 1'b1;
-        slot_tag <= read_tag;
+        slot_kind <= head_kind;
       end
+      slot_entry <= read_ptr;
     end
   end
 
@@ -555,67 +410,67 @@ module pfe_parity #(
 
   always_ff @(posedge clk) begin
     slot_back_addr <= slot_addr;
-    slot_back_tag <= slot_tag;
+    slot_back_kind <= slot_kind;
+    slot_back_entry <= slot_entry;
     slot_back_both <= slot_both;
   end
 
   // Capture returned data
   // Both slots return in one cycle, so their data is XORed ahead of the register.
-  assign back_tag = parity_back ? parity_back_tag : slot_back_tag;
-
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst)
       cap_valid <= 1'b0;
-      cap_acc <= '0;
-      cap_trailer <= 1'b0;
-      cap_pass <= 1'b0;
-    end else begin
+    else
       cap_valid <= parity_back | slot_back;
-      cap_acc <= cap_soon;
-      cap_trailer <= (parity_back | slot_back) & (back_tag == TAG_TRAILER);
-      cap_pass <= (parity_back | slot_back) & (back_tag == TAG_PASS);
-    end
   end
 
   always_ff @(posedge clk) begin
     if (parity_back) begin
       cap <= rd_data;
       cap_addr <= parity_back_addr;
+      cap_kind <= parity_back_kind;
+      cap_entry <= parity_back_entry;
     end else if (slot_back) begin
       cap <= slot0_data ^ (slot_back_both ? slot1_data : 512'd0);
       cap_addr <= slot_back_addr;
+      cap_kind <= slot_back_kind;
+      cap_entry <= slot_back_entry;
     end
   end
 
   // Form the write pair
-  assign cap_used = form_trailer | form_pass | |(form & cap_acc);
+  // The entry is read through a decode, so an index past the ring matches nothing.
+  always_comb begin
+    entry_bytes = 512'd0;
+    for (int e = 0; e < DEPTH; e++)
+      if (cap_entry == INDEX'(e))
+        entry_bytes = entry_data[e];
+  end
+
+  assign q_free = cap_valid & ((cap_kind == KIND_PAIR) | (cap_kind == KIND_LAST));
+  assign form_trailer = cap_valid & (cap_kind == KIND_TRAILER);
+  assign form_pass = cap_valid & (cap_kind == KIND_PASS);
 
   always_comb begin
-    wr_data_next = cap_used ? cap : 512'd0;
-    if (form_trailer)
-      wr_data_next = wr_data_next ^ trailer_rows[767:256];
-    if (form_last)
-      wr_data_next = wr_data_next ^ {trailer_rows[255:0], 256'd0};
-    wr_addr_next = form_trailer ? TRAILER_PAIR : (form_pass ? cap_addr : 8'd0);
-    for (int k = 0; k < ACCS; k++) begin
-      if (form[k]) begin
-        wr_data_next = wr_data_next ^ acc[k] ^ (final_bytes[k] ? bytes[k] : 512'd0);
-        wr_addr_next = wr_addr_next | job_pair[k];
-      end
-    end
+    case (cap_kind)
+      KIND_PAIR:    wr_data_next = cap ^ entry_bytes;
+      KIND_LAST:    wr_data_next = cap ^ {trailer_rows[255:0], entry_bytes[255:0]};
+      KIND_TRAILER: wr_data_next = cap ^ trailer_rows[767:256];
+      default:      wr_data_next = cap;
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (rst)
       wr_valid <= 1'b0;
     else
-      wr_valid <= form_any;
+      wr_valid <= cap_valid;
   end
 
   always_ff @(posedge clk) begin
-    if (form_any) begin
+    if (cap_valid) begin
       wr_data <= wr_data_next;
-      wr_addr <= wr_addr_next;
+      wr_addr <= cap_addr;
     end
   end
 
@@ -635,7 +490,7 @@ module pfe_parity #(
   end
 
   // Freeze the trailer for its pairs
-  // The entries stay until both trailer pairs are formed. Entries of the next page that arrive
+  // The entries stay until the trailer pair is formed. Entries of the next page that arrive
   // meanwhile wait in the side registers and are loaded on release.
   assign release_trailer = frozen & (~trailer_armed | form_trailer);
 
@@ -706,7 +561,8 @@ module pfe_parity #(
   end
 
   // Close the stripe
-  assign idle = ~|busy & ~trailer_armed & ~read_pins & ~parity_back & ~slot_req & ~slot_back & ~cap_valid & ~wr_valid;
+  assign idle = (q_held == '0) & ~trailer_next & ~trailer_armed & ~read_pins & ~parity_back & ~slot_req
+              & ~slot_back & ~cap_valid & ~wr_valid;
   assign finish = (close_wait | (pass_active & pass_addr[8])) & idle;
 
   always_ff @(posedge clk) begin
@@ -739,23 +595,26 @@ module pfe_parity #(
       slots_read <= 1'b0;
     end else begin
       parity_done <= finish;
-      slots_read <= slot_grant & (slot_addr == TRAILER_PAIR) & (slot_tag == TAG_TRAILER || slot_tag == TAG_PASS);
+      slots_read <= slot_grant & (slot_addr == TRAILER_PAIR) & (slot_kind == KIND_TRAILER || slot_kind == KIND_PASS);
     end
   end
 
-  // Raise hold for unread pairs
-  // Four beats are already under way when hold rises, the one in the input stage and three
-  // behind it. So hold rises while a pair that is complete, or completes with the beat at
-  // stage A, has no read under way, or while an open pair near the page end has none.
-  always_comb begin
-    hold_next = pass_active | side_entry_valid | in_close_short
-              | (fbA_valid & fbA_close & (fbA_pages < 4'd3));
-    for (int k = 0; k < ACCS; k++) begin
-      if (busy_next[k] && !sched_next[k]
-          && (complete_next[k] || pair_end[k] || (started_next[k] && job_pair_next[k] >= HOLD_PAIR)))
-        hold_next = 1'b1;
-    end
+  // Raise hold while the ring is short of room
+  // A beat that the fill pointer may still issue reaches stage A four cycles after hold is
+  // computed, so beside the beat at stage A four more can arrive. They complete at most two
+  // pairs, or three from row 504 on, where row 508 completes pair 254 and row 1 pair 0.
+  always_ff @(posedge clk) begin
+    if (rst)
+      seen_row <= 9'd0;
+    else if (beat)
+      seen_row <= fbA_row;
   end
+
+  assign end_rows = (beat ? fbA_row : seen_row) >= END_ROWS;
+  assign room_short = (held_next + COUNT'(pair_end) + (end_rows ? COUNT'(3) : COUNT'(2))) > ROOM;
+
+  assign hold_next = room_short | pass_active | side_entry_valid | in_close_short
+                   | (fbA_valid & fbA_close & (fbA_pages < 4'd3));
 
   always_ff @(posedge clk) begin
     if (rst)
@@ -802,23 +661,15 @@ module pfe_parity #(
   // Pipeline invariants
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert ($onehot0({form, form_trailer, form_pass}));
-      assert (form == form_check);
+      assert (!(q_push && (held_next > ROOM)));
+      assert (q_ready <= q_held);
       assert (!(parity_back && slot_back));
       assert (!(issue_slot && pass_issue));
+      assert (!(pass_active && (q_held != '0)));
       assert (!(in_trailer_arm && trailer_armed && !form_trailer));
       assert (!(in_end_done && frozen && !release_trailer));
       assert (!(side_entry_valid && next_entry));
-      assert (!((|fresh_bytes) && !(|(fresh & fresh_bytes))));
-      assert (!((|fresh_bytes) && (next_page != new_page || next_pair != new_pair)));
-      assert (!(pass_active && (|busy)));
-      assert (!(pass_active && issue_slot));
-      assert (read_index == pair_slot(read_pair) || read_trailer);
-      for (int k = 0; k < ACCS; k++) begin
-        assert (busy[k] || acc[k] == 512'd0);
-        assert (!(final_bytes[k] && fresh_bytes[k]));
-        assert (!(form[k] && complete[k] && own[k]));
-      end
+      assert (!(in_lo_job && !in_hi_job && in_pair_end));
     end
   end
 
