@@ -1,8 +1,9 @@
 #!/bin/sh
-# Parity read and write spacing in every bench run
+# Parity turn, port and spacing checks
 # Usage: scripts/parity_check.sh [RTL_DIR] [WORK]
-# The spacing checker of tb/pfe_parity_check.sv is bound into the parity unit,
-# and each run of the bench named in design.json must end with its PASS line.
+# The checker of tb/pfe_parity_check.sv is bound into the parity unit in each
+# run of the bench named in design.json and in each case of the parity unit
+# testbench, and every run must end with its PASS line.
 set -eu
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -11,6 +12,7 @@ work=${2:-build/parity_check}
 mkdir -p "$work"
 work=$(realpath "$work")
 : "${SIM:?SIM must name the simulator command, as the tools make include does}"
+unit_tests="full_rate idle_pairs queue_full"
 
 # List the sources with the checker bound in
 {
@@ -22,6 +24,34 @@ work=$(realpath "$work")
     echo "$root/tb/pfe_tb.sv"
     echo "$root/tb/pfe_parity_check.sv"
 } > "$work/bench.f"
+{
+    for model in "$root"/models/*.sv; do
+        echo "-v $model"
+    done
+    ls "$rtl"/*.sv
+    echo "$root/tb/pfe_parity_tb.sv"
+    echo "$root/tb/pfe_parity_check.sv"
+} > "$work/unit.f"
+
+# Judge one run by the simulator exit and the checker's lines, and by the
+# testbench's own PASS line where one is named
+failed=0
+judge() {
+    name=$1
+    log=$2
+    simulator=$3
+    own=${4:-}
+    turn=$(sed -n 's/^parity-check: largest turn //p' "$log")
+    queue=$(sed -n 's/^parity-check: queue held at most //p' "$log")
+    if [ "$simulator" = 0 ] && grep -q "^parity-check: PASS, 0 faults" "$log" && ! grep -q "parity-check: FAIL" "$log" \
+        && [ -n "$turn" ] && [ -n "$queue" ] && { [ -z "$own" ] || grep -q "^$own" "$log"; }; then
+        echo "parity check: $name PASS, largest turn $turn, queue held at most $queue"
+    else
+        grep -h "ERROR\|FAIL" "$log" | head -5 >&2 || true
+        echo "parity check: $name FAIL (simulator exit $simulator, largest turn ${turn:-unknown}, $log)" >&2
+        failed=1
+    fi
+}
 
 # Run each bench test
 tests=$(python3 -c "import json; print(' '.join(a.split('=', 1)[1] for a in json.load(open('$root/design.json'))['bench']['plusargs'] if a.startswith('+test=')))")
@@ -29,16 +59,20 @@ if [ -z "$tests" ]; then
     echo "parity check: no bench tests found in design.json" >&2
     exit 1
 fi
-failed=0
 for test in $tests; do
     simulator=0
     $SIM -f "$work/bench.f" --top pfe_tb +test=$test > "$work/$test.log" 2>&1 || simulator=$?
-    if [ "$simulator" = 0 ] && grep -q "parity-check: PASS" "$work/$test.log" && ! grep -q "parity-check: FAIL" "$work/$test.log"; then
-        echo "parity check: $test PASS"
-    else
-        echo "parity check: $test FAIL (simulator exit $simulator, $work/$test.log)" >&2
-        failed=1
-    fi
+    judge "$test" "$work/$test.log" $simulator
 done
+
+# Run each case of the unit testbench
+for test in $unit_tests; do
+    simulator=0
+    $SIM -f "$work/unit.f" --top pfe_parity_tb +test=$test > "$work/unit_$test.log" 2>&1 || simulator=$?
+    grep -h "^parity-tb: hold\|^parity-tb: .*PASS\|^parity-tb: .*FAIL" "$work/unit_$test.log" || true
+    judge "unit $test" "$work/unit_$test.log" $simulator "parity-tb: $test PASS"
+done
+
+# Show the closest spacing over all runs
 grep -h "parity-check: write .* at least" "$work"/*.log | sort | uniq | head -20 || true
 exit $failed

@@ -1,31 +1,49 @@
-// Parity read and write spacing
-module pfe_parity_check (
-  input logic       clk,
-  input logic       rst,
-  input logic       read_pins,
-  input logic [7:0] read_addr,
-  input logic       wr_valid,
-  input logic [7:0] wr_addr,
-  input logic       er_valid,
-  input logic [7:0] er_addr,
-  input logic       form_pass
+// Parity turn, port and spacing checker
+module pfe_parity_check #(
+  parameter int DEPTH = 5,
+  parameter int HELD_BITS = $clog2(DEPTH + 1)
+) (
+  input logic                 clk,
+  input logic                 rst,
+  input logic                 read_pins,
+  input logic [7:0]           read_addr,
+  input logic                 slot_grant,
+  input logic [7:0]           slot_addr,
+  input logic                 wr_valid,
+  input logic [7:0]           wr_addr,
+  input logic                 er_valid,
+  input logic [7:0]           er_addr,
+  input logic                 form_pass,
+  input logic                 q_push,
+  input logic                 q_free,
+  input logic [HELD_BITS-1:0] q_held
 );
 
+  localparam longint TURN_LIMIT = 4;
   localparam int KINDS = 3;
   localparam int KIND_INIT = 0;
   localparam int KIND_PASS = 1;
   localparam int KIND_RMW = 2;
   localparam longint NONE = 64'h7FFF_FFFF_FFFF_FFFF;
 
-  int     turn = 4;
   longint cycle = 0;
+  int     failures = 0;
+  bit     pass_write;
+
+  // Open turns, by pair address
+  bit     open [256];
+  bit     open_parity [256];
+  bit     open_late [256];
+  longint open_cycle [256];
+  int     open_list [$];
+
+  // Queue occupancy
+  int     held_count = 0;
+  int     held_most = 0;
+
+  // Spacing statistics
   longint last_write [256];
   int     last_kind [256];
-  longint read_cycle [256];
-  bit     pending [256];
-  bit     pass_write;
-  int     failures = 0;
-
   longint write_write [KINDS][KINDS];
   int     write_write_addr [KINDS][KINDS];
   longint write_read [KINDS];
@@ -33,8 +51,9 @@ module pfe_parity_check (
   longint pair_write_write [256];
   longint pair_write_read [256];
   longint write_drain = NONE;
-  longint longest_turn = 0;
-  longint reads = 0;
+  longint largest_turn = -1;
+  longint parity_reads = 0;
+  longint slot_reads = 0;
   longint writes = 0;
 
   function automatic string kind_name(int kind);
@@ -46,11 +65,11 @@ module pfe_parity_check (
   endfunction
 
   initial begin
-    if ($value$plusargs("parity_turn=%d", turn))
-      ;
     for (int a = 0; a < 256; a++) begin
+      open[a] = 0;
+      open_parity[a] = 0;
+      open_late[a] = 0;
       last_write[a] = -1;
-      pending[a] = 0;
       pair_write_write[a] = NONE;
       pair_write_read[a] = NONE;
     end
@@ -65,86 +84,169 @@ module pfe_parity_check (
   always_ff @(posedge clk)
     pass_write <= form_pass;
 
-  always_ff @(posedge clk) begin
-    cycle <= cycle + 1;
+  // Blocking updates throughout: every check reads the state left by the
+  // previous cycle, and nothing outside this block reads it.
+  always @(posedge clk) begin
+    int accesses;
+    int room_used;
 
-    // Drop reads whose writes a reset cancelled
     if (rst) begin
-      for (int a = 0; a < 256; a++)
-        pending[a] <= 0;
+      foreach (open_list[i])
+        open[open_list[i]] = 0;
+      open_list.delete();
+      held_count = 0;
     end else begin
 
-      // Check a parity read against the last write and an open turn
+      // Count accesses offered to the parity macros
+      accesses = int'(read_pins) + int'(wr_valid) + int'(er_valid);
+      if (accesses > 1) begin
+        failures++;
+        $error("parity-check: %0d accesses offered to the parity macros at cycle %0d (read_pins %0b, wr_valid %0b, er_valid %0b)",
+               accesses, cycle, read_pins, wr_valid, er_valid);
+      end
+
+      // Check reads against open read-modify-writes
+      if (read_pins && open[read_addr]) begin
+        failures++;
+        $error("parity-check: parity read of pair %0d at cycle %0d meets its open read-modify-write (read at cycle %0d, no write yet), no forwarded data is taken",
+               read_addr, cycle, open_cycle[read_addr]);
+      end
+      if (er_valid && open[er_addr]) begin
+        failures++;
+        $error("parity-check: egress read of pair %0d at cycle %0d meets its open read-modify-write (read at cycle %0d, no write yet), no forwarded data is taken",
+               er_addr, cycle, open_cycle[er_addr]);
+      end
+      if (slot_grant && open[slot_addr]) begin
+        failures++;
+        $error("parity-check: slot read of pair %0d at cycle %0d while its read at cycle %0d has no write yet",
+               slot_addr, cycle, open_cycle[slot_addr]);
+      end
+
+      // Note the spacing from the last write of each read address
       if (read_pins) begin
-        reads <= reads + 1;
-        if (pending[read_addr]) begin
-          failures <= failures + 1;
-          $error("parity-check: read of pair %0d at cycle %0d meets the pending write of the read at cycle %0d",
-                 read_addr, cycle, read_cycle[read_addr]);
-        end
+        parity_reads++;
         if (last_write[read_addr] >= 0) begin
           longint gap;
-          int kind;
           gap = cycle - last_write[read_addr];
-          kind = last_kind[read_addr];
-          if (gap < write_read[kind]) begin
-            write_read[kind] <= gap;
-            write_read_addr[kind] <= read_addr;
+          if (gap < write_read[last_kind[read_addr]]) begin
+            write_read[last_kind[read_addr]] = gap;
+            write_read_addr[last_kind[read_addr]] = int'(read_addr);
           end
           if (gap < pair_write_read[read_addr])
-            pair_write_read[read_addr] <= gap;
-          if (gap < turn) begin
-            failures <= failures + 1;
-            $error("parity-check: read of pair %0d at cycle %0d only %0d cycles after its write, turn %0d",
-                   read_addr, cycle, gap, turn);
-          end
+            pair_write_read[read_addr] = gap;
         end
-        pending[read_addr] <= 1;
-        read_cycle[read_addr] <= cycle;
       end
+      if (er_valid && last_write[er_addr] >= 0 && cycle - last_write[er_addr] < write_drain)
+        write_drain = cycle - last_write[er_addr];
+      if (slot_grant)
+        slot_reads++;
 
-      // Check an egress read against an open turn
-      if (er_valid) begin
-        if (pending[er_addr]) begin
-          failures <= failures + 1;
-          $error("parity-check: egress read of pair %0d at cycle %0d meets a pending write", er_addr, cycle);
-        end
-        if (last_write[er_addr] >= 0 && cycle - last_write[er_addr] < write_drain)
-          write_drain <= cycle - last_write[er_addr];
-      end
-
-      // Record the write and its spacing from the previous one
+      // Close the turn of a write
       if (wr_valid) begin
         int kind;
-        kind = pass_write ? KIND_PASS : (pending[wr_addr] ? KIND_RMW : KIND_INIT);
-        writes <= writes + 1;
+        writes++;
+        if (!open[wr_addr]) begin
+          kind = pass_write ? KIND_PASS : KIND_INIT;
+          failures++;
+          $error("parity-check: write of pair %0d at cycle %0d has no open read", wr_addr, cycle);
+        end else begin
+          longint turn;
+          kind = pass_write ? KIND_PASS : (open_parity[wr_addr] ? KIND_RMW : KIND_INIT);
+          turn = cycle - open_cycle[wr_addr];
+          if (turn > largest_turn)
+            largest_turn = turn;
+          if (turn > TURN_LIMIT && !open_late[wr_addr]) begin
+            failures++;
+            $error("parity-check: write of pair %0d at cycle %0d is %0d cycles after its read at cycle %0d, limit %0d",
+                   wr_addr, cycle, turn, open_cycle[wr_addr], TURN_LIMIT);
+          end else if (open_late[wr_addr]) begin
+            $display("parity-check: write of pair %0d at cycle %0d ends a turn of %0d cycles", wr_addr, cycle, turn);
+          end
+          open[wr_addr] = 0;
+          foreach (open_list[i])
+            if (open_list[i] == int'(wr_addr)) begin
+              open_list.delete(i);
+              break;
+            end
+        end
+
+        // Note the spacing from the previous write
         if (last_write[wr_addr] >= 0) begin
           longint gap;
-          int earlier;
           gap = cycle - last_write[wr_addr];
-          earlier = last_kind[wr_addr];
-          if (gap < write_write[earlier][kind]) begin
-            write_write[earlier][kind] <= gap;
-            write_write_addr[earlier][kind] <= wr_addr;
+          if (gap < write_write[last_kind[wr_addr]][kind]) begin
+            write_write[last_kind[wr_addr]][kind] = gap;
+            write_write_addr[last_kind[wr_addr]][kind] = int'(wr_addr);
           end
           if (gap < pair_write_write[wr_addr])
-            pair_write_write[wr_addr] <= gap;
+            pair_write_write[wr_addr] = gap;
         end
-        if (pending[wr_addr]) begin
-          if (cycle - read_cycle[wr_addr] > longest_turn)
-            longest_turn <= cycle - read_cycle[wr_addr];
-          pending[wr_addr] <= 0;
-        end
-        last_write[wr_addr] <= cycle;
-        last_kind[wr_addr] <= kind;
+        last_write[wr_addr] = cycle;
+        last_kind[wr_addr] = kind;
       end
+
+      // Open the turns of this cycle's reads
+      if (read_pins) begin
+        if (!open[read_addr])
+          open_list.push_back(int'(read_addr));
+        open[read_addr] = 1;
+        open_parity[read_addr] = 1;
+        open_late[read_addr] = 0;
+        open_cycle[read_addr] = cycle;
+      end
+      if (slot_grant) begin
+        if (!open[slot_addr])
+          open_list.push_back(int'(slot_addr));
+        open[slot_addr] = 1;
+        open_parity[slot_addr] = 0;
+        open_late[slot_addr] = 0;
+        open_cycle[slot_addr] = cycle;
+      end
+
+      // Fail a turn that has gone past the limit without its write
+      foreach (open_list[i]) begin
+        int a;
+        a = open_list[i];
+        if (!open_late[a] && cycle - open_cycle[a] > TURN_LIMIT) begin
+          open_late[a] = 1;
+          failures++;
+          $error("parity-check: read of pair %0d at cycle %0d has no write after %0d cycles, limit %0d",
+                 a, open_cycle[a], cycle - open_cycle[a], TURN_LIMIT);
+        end
+      end
+
+      // Check the pair queue
+      // q_held counts completed pairs before this cycle's push and free, and
+      // the open pair keeps one more entry.
+      if (int'(q_held) > held_most)
+        held_most = int'(q_held);
+      if (int'(q_held) != held_count) begin
+        failures++;
+        $error("parity-check: q_held is %0d at cycle %0d, but pushes less frees give %0d", q_held, cycle,
+               held_count);
+        held_count = int'(q_held);
+      end
+      room_used = int'(q_held) - int'(q_free) + 1;
+      if (q_push && room_used > DEPTH - 1) begin
+        failures++;
+        $error("parity-check: a pair completes at cycle %0d with %0d entries held and %0d freed, queue of %0d full",
+               cycle, q_held, q_free, DEPTH);
+      end
+      if (q_free && held_count == 0) begin
+        failures++;
+        $error("parity-check: an entry is freed at cycle %0d with none held", cycle);
+      end
+      held_count = held_count + int'(q_push) - int'(q_free);
+      if (held_count < 0)
+        held_count = 0;
     end
+
+    cycle++;
   end
 
-  // Report the closest spacing seen
+  // Report the turn, the queue and the closest spacing seen
   final begin
-    $display("parity-check: %0d reads, %0d writes, longest turn %0d cycles, threshold %0d", reads, writes,
-             longest_turn, turn);
+    $display("parity-check: %0d parity reads, %0d slot reads, %0d writes", parity_reads, slot_reads, writes);
     for (int i = 0; i < KINDS; i++)
       for (int j = 0; j < KINDS; j++)
         if (write_write[i][j] != NONE)
@@ -161,19 +263,31 @@ module pfe_parity_check (
                  pair_write_read[a] == NONE ? -1 : pair_write_read[a]);
     if (write_drain != NONE)
       $display("parity-check: write to egress read: at least %0d cycles", write_drain);
+    if (largest_turn < 0)
+      $display("parity-check: largest turn none, no write seen");
+    else
+      $display("parity-check: largest turn %0d cycles", largest_turn);
+    $display("parity-check: queue held at most %0d of %0d", held_most, DEPTH);
     $display("parity-check: %s, %0d faults", failures == 0 ? "PASS" : "FAIL", failures);
   end
 
 endmodule
 
-bind pfe_parity pfe_parity_check u_parity_check (
-  .clk       (clk),
-  .rst       (rst),
-  .read_pins (read_pins),
-  .read_addr (read_addr),
-  .wr_valid  (wr_valid),
-  .wr_addr   (wr_addr),
-  .er_valid  (er_valid),
-  .er_addr   (er_addr),
-  .form_pass (form_pass)
+bind pfe_parity pfe_parity_check #(
+  .DEPTH (DEPTH)
+) u_parity_check (
+  .clk        (clk),
+  .rst        (rst),
+  .read_pins  (read_pins),
+  .read_addr  (read_addr),
+  .slot_grant (slot_grant),
+  .slot_addr  (slot_addr),
+  .wr_valid   (wr_valid),
+  .wr_addr    (wr_addr),
+  .er_valid   (er_valid),
+  .er_addr    (er_addr),
+  .form_pass  (form_pass),
+  .q_push     (q_push),
+  .q_free     (q_free),
+  .q_held     (q_held)
 );

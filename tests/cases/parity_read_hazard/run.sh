@@ -1,5 +1,5 @@
 #!/bin/sh
-# Parity spacing check on an RTL copy that reads the pair before its own
+# Parity hazard check on an RTL copy that reads a pair twice
 set -eu
 
 root=$(cd "$(dirname "$0")/../../.." && pwd)
@@ -9,17 +9,19 @@ work=${WORK:-build/tests/parity_read_hazard}
 mkdir -p "$work/rtl"
 work=$(realpath "$work")
 
-# Read the previous pair in a copy of the parity unit
-# Each read then lands on a pair whose read-modify-write has just begun.
+# Read pair 254 again for the trailer pair in a copy of the parity unit
+# The trailer pair follows pair 254 at once, so its read lands on pair 254
+# while that pair's write is still due.
 cp "$rtl"/*.sv "$work/rtl/"
-sed -i 's/^\( *read_addr <= \)read_pair;$/\1read_pair - 8'"'"'d1;/' "$work/rtl/pfe_parity.sv"
-if cmp -s "$rtl/pfe_parity.sv" "$work/rtl/pfe_parity.sv"; then
-    echo "parity read hazard: no read address register found in $rtl/pfe_parity.sv" >&2
+unit="$work/rtl/pfe_parity.sv"
+sed -i 's/^\( *assign head_pair = trailer_next ? \)TRAILER_PAIR\( : entry_pair\[read_ptr\];\)$/\1LAST_PAIR\2/' "$unit"
+if ! grep -q "assign head_pair = trailer_next ? LAST_PAIR : entry_pair" "$unit"; then
+    echo "parity read hazard: no trailer pair address found in $rtl/pfe_parity.sv" >&2
     exit 1
 fi
-echo "parity read hazard: reads of pair - 1 in $work/rtl/pfe_parity.sv"
+echo "parity read hazard: the trailer pair reads pair 254 in $unit"
 
-# List the sources with the spacing check bound in
+# List the sources with the checker bound in
 {
     for model in "$root"/models/*.sv; do
         echo "-v $model"
@@ -30,15 +32,16 @@ echo "parity read hazard: reads of pair - 1 in $work/rtl/pfe_parity.sv"
     echo "$root/tb/pfe_parity_check.sv"
 } > "$work/bench.f"
 
-# Expect the spacing check to flag the reads
+# Expect the checker to flag the reads
 echo "parity read hazard: running the eos bench run"
 simulator=0
 $SIM -f "$work/bench.f" --top pfe_tb +test=eos > "$work/run.log" 2>&1 || simulator=$?
-grep "parity-check: read of pair" "$work/run.log" | head -3 || true
-if ! grep -q "parity-check: FAIL" "$work/run.log" || ! grep -q "parity-check: read of pair" "$work/run.log"; then
+grep "parity-check: parity read of pair .* meets its open read-modify-write" "$work/run.log" | head -3 || true
+if ! grep -q "^parity-check: FAIL" "$work/run.log" \
+    || ! grep -q "parity-check: parity read of pair .* meets its open read-modify-write" "$work/run.log"; then
     tail -20 "$work/run.log"
-    echo "parity read hazard: FAIL, the spacing check passed the early reads (simulator exit $simulator)" >&2
+    echo "parity read hazard: FAIL, the checker passed the second reads (simulator exit $simulator)" >&2
     exit 1
 fi
-grep "parity-check: FAIL" "$work/run.log"
-echo "parity read hazard: PASS, the spacing check caught the early reads (simulator exit $simulator)"
+grep "^parity-check: FAIL" "$work/run.log"
+echo "parity read hazard: PASS, the checker caught the second reads (simulator exit $simulator)"
