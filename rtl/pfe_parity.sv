@@ -611,7 +611,7 @@ module pfe_parity #(
   end
 
   assign end_rows = (beat ? fbA_row : seen_row) >= END_ROWS;
-  assign room_short = (held_next + COUNT'(pair_end) + (end_rows ? COUNT'(3) : COUNT'(2))) > ROOM;
+  assign room_short = (int'(held_next) + int'(pair_end) + (end_rows ? 3 : 2)) > DEPTH - 1;
 
   assign hold_next = room_short | pass_active | side_entry_valid | in_close_short
                    | (fbA_valid & fbA_close & (fbA_pages < 4'd3));
