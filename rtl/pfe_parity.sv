@@ -111,6 +111,7 @@ module pfe_parity #(
   // Read order
   logic         trailer_next;
   logic         trailer_slot;
+  logic         head_waiting;
   logic         head_valid;
   logic         head_slot;
   logic [7:0]   head_pair;
@@ -315,10 +316,13 @@ module pfe_parity #(
   end
 
   // Choose the next read in pair order
-  // The trailer pair has no entry and follows pair 254 at once.
-  assign head_valid = trailer_next | (q_ready != '0);
-  assign head_slot = trailer_next ? trailer_slot : entry_slot[read_ptr];
-  assign head_pair = trailer_next ? TRAILER_PAIR : entry_pair[read_ptr];
+  // The trailer pair has no entry and follows pair 254 at once. With no completed pair
+  // waiting, the pair that completes in the input stage heads the order in the same
+  // cycle; its entry may not hold its address yet, so the address comes from the stage.
+  assign head_waiting = (q_ready != '0);
+  assign head_valid = trailer_next | head_waiting | q_push;
+  assign head_slot = trailer_next ? trailer_slot : (head_waiting ? entry_slot[read_ptr] : in_hi_slot);
+  assign head_pair = trailer_next ? TRAILER_PAIR : (head_waiting ? entry_pair[read_ptr] : in_hi_pair);
   assign head_kind = trailer_next ? KIND_TRAILER : ((head_pair == LAST_PAIR) ? KIND_LAST : KIND_PAIR);
 
   // Issue reads
@@ -663,6 +667,7 @@ module pfe_parity #(
     if (!rst) begin
       assert (!(q_push && (held_next > ROOM)));
       assert (q_ready <= q_held);
+      assert (q_ready != '0 || read_ptr == fill_ptr || trailer_next);
       assert (!(parity_back && slot_back));
       assert (!(issue_slot && pass_issue));
       assert (!(pass_active && (q_held != '0)));
