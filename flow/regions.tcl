@@ -145,3 +145,73 @@ dict for {edge placed} $pins {
             [lmap value $box {format %.2f $value}]]
     }
 }
+
+# Parity unit region
+# The parity unit's registers, and the logic cells that serve only them, are held
+# in the channel of column pair A, between its macros and beside slots 0 and 1.
+# Left free, the placer drew half of the pair ring towards the funnel's row
+# registers in pair C. Holding the registers alone, without their input logic,
+# stretched every data input across the channels and lost 130 to 470 ps.
+set members [dict create]
+foreach register [registers_by_name $block u_parity.*] {
+    if {![[$register getMaster] isBlock]} {
+        dict set members $register 1
+    }
+}
+set frontier [dict keys $members]
+for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach source [$net getITerms] {
+                if {![$source isOutputSignal]} {
+                    continue
+                }
+                set driver [$source getInst]
+                set master [$driver getMaster]
+                if {[dict exists $members $driver] || [$master isSequential] || [$master isBlock]} {
+                    continue
+                }
+                set owned 1
+                foreach out [$driver getITerms] {
+                    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [[$out getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                            set owned 0
+                            break
+                        }
+                    }
+                    if {[llength [[$out getNet] getBTerms]]} {
+                        set owned 0
+                    }
+                }
+                if {$owned} {
+                    dict set members $driver 1
+                    lappend next $driver
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+set channel_west [lindex $channel_wests 0]
+set box [list $channel_west $core_lly [expr {$channel_west + $channel_width}] $core_ury]
+set region [odb::dbRegion_create $block parity_channel]
+$region setRegionType INCLUSIVE
+lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+odb::dbBox_create $region $x1 $y1 $x2 $y2
+set group [odb::dbGroup_create $region parity_channel]
+foreach inst [dict keys $members] {
+    $group addInst $inst
+}
+puts [format "regions: %-14s %5d cells in %s" parity_channel [dict size $members] \
+    [lmap value $box {format %.2f $value}]]
