@@ -12,7 +12,8 @@ work=${2:-build/parity_check}
 mkdir -p "$work"
 work=$(realpath "$work")
 : "${SIM:?SIM must name the simulator command, as the tools make include does}"
-unit_tests="full_rate idle_pairs queue_full"
+# Unit cases, each with its burst length after a colon where it takes one
+unit_tests="full_rate idle_pairs queue_full first_burst first_burst:5 first_burst:23 first_burst:41 first_burst:60 side_entry"
 
 # List the sources with the checker bound in
 {
@@ -43,9 +44,10 @@ judge() {
     own=${4:-}
     turn=$(sed -n 's/^parity-check: largest turn //p' "$log")
     queue=$(sed -n 's/^parity-check: queue held at most //p' "$log")
+    issued=$(sed -n 's/^parity-check: \([0-9]*\) reads issued on completion checked$/\1/p' "$log")
     if [ "$simulator" = 0 ] && grep -q "^parity-check: PASS, 0 faults" "$log" && ! grep -q "parity-check: FAIL" "$log" \
-        && [ -n "$turn" ] && [ -n "$queue" ] && { [ -z "$own" ] || grep -q "^$own" "$log"; }; then
-        echo "parity check: $name PASS, largest turn $turn, queue held at most $queue"
+        && [ -n "$turn" ] && [ -n "$queue" ] && [ -n "$issued" ] && { [ -z "$own" ] || grep -q "^$own" "$log"; }; then
+        echo "parity check: $name PASS, largest turn $turn, queue held at most $queue, $issued reads issued on completion checked"
     else
         grep -h "ERROR\|FAIL" "$log" | head -5 >&2 || true
         echo "parity check: $name FAIL (simulator exit $simulator, largest turn ${turn:-unknown}, $log)" >&2
@@ -66,11 +68,19 @@ for test in $tests; do
 done
 
 # Run each case of the unit testbench
-for test in $unit_tests; do
+for run in $unit_tests; do
+    test=${run%%:*}
+    name=$test
+    plusargs=
+    if [ "$run" != "$test" ]; then
+        name="${test}_${run#*:}"
+        plusargs="+burst=${run#*:}"
+    fi
+    log="$work/unit_$name.log"
     simulator=0
-    $SIM -f "$work/unit.f" --top pfe_parity_tb +test=$test > "$work/unit_$test.log" 2>&1 || simulator=$?
-    grep -h "^parity-tb: hold\|^parity-tb: .*PASS\|^parity-tb: .*FAIL" "$work/unit_$test.log" || true
-    judge "unit $test" "$work/unit_$test.log" $simulator "parity-tb: $test PASS"
+    $SIM -f "$work/unit.f" --top pfe_parity_tb +test=$test $plusargs > "$log" 2>&1 || simulator=$?
+    grep -h "^parity-tb: hold\|^parity-tb: .*refused\|^parity-tb: .*in the side registers while\|^parity-tb: .*PASS\|^parity-tb: .*FAIL" "$log" || true
+    judge "unit $name" "$log" $simulator "parity-tb: $test PASS"
 done
 
 # Show the closest spacing over all runs

@@ -1,4 +1,4 @@
-// Parity turn, port and spacing checker
+// Parity turn, port, issue and spacing checker
 module pfe_parity_check #(
   parameter int DEPTH = 5,
   parameter int HELD_BITS = $clog2(DEPTH + 1)
@@ -16,7 +16,17 @@ module pfe_parity_check #(
   input logic                 form_pass,
   input logic                 q_push,
   input logic                 q_free,
-  input logic [HELD_BITS-1:0] q_held
+  input logic [HELD_BITS-1:0] q_held,
+  input logic [HELD_BITS-1:0] q_ready,
+  input logic                 trailer_next,
+  input logic                 cap_valid,
+  input logic                 slot_req,
+  input logic                 parity_free,
+  input logic                 in_hi_slot,
+  input logic [7:0]           in_hi_pair,
+  input logic                 pass_active,
+  input logic [1:0]           settle,
+  input logic                 in_settle_start
 );
 
   localparam longint TURN_LIMIT = 4;
@@ -56,6 +66,13 @@ module pfe_parity_check #(
   longint slot_reads = 0;
   longint writes = 0;
 
+  // Reads due in the cycle after their pair completes
+  bit     due_read = 0;
+  bit     due_slot = 0;
+  int     due_pair;
+  longint due_cycle;
+  longint issues_checked = 0;
+
   function automatic string kind_name(int kind);
     case (kind)
       KIND_INIT: return "init";
@@ -89,13 +106,43 @@ module pfe_parity_check #(
   always @(posedge clk) begin
     int accesses;
     int room_used;
+    bit order_empty;
+    bit port_free;
 
     if (rst) begin
       foreach (open_list[i])
         open[open_list[i]] = 0;
       open_list.delete();
       held_count = 0;
+      due_read = 0;
+      due_slot = 0;
     end else begin
+
+      // Check the read of a pair that completed last cycle
+      if (due_read) begin
+        issues_checked++;
+        if (!read_pins) begin
+          failures++;
+          $error("parity-check: pair %0d completes at cycle %0d with the read order empty and the port free, but read_pins is low at cycle %0d",
+                 due_pair, due_cycle, cycle);
+        end
+      end
+      if (due_slot) begin
+        issues_checked++;
+        if (!slot_req) begin
+          failures++;
+          $error("parity-check: page 2 pair %0d completes at cycle %0d with the read order empty and the slots free, but slot_req is low at cycle %0d",
+                 due_pair, due_cycle, cycle);
+        end
+      end
+
+      // Note a pair that completes with nothing ahead of it
+      order_empty = q_ready == 0 && !trailer_next;
+      port_free = !cap_valid && (!slot_req || slot_grant) && parity_free && !pass_active;
+      due_read = q_push && order_empty && port_free && !in_hi_slot;
+      due_slot = q_push && order_empty && port_free && in_hi_slot && settle == 0 && !in_settle_start;
+      due_pair = int'(in_hi_pair);
+      due_cycle = cycle;
 
       // Count accesses offered to the parity macros
       accesses = int'(read_pins) + int'(wr_valid) + int'(er_valid);
@@ -268,6 +315,7 @@ module pfe_parity_check #(
     else
       $display("parity-check: largest turn %0d cycles", largest_turn);
     $display("parity-check: queue held at most %0d of %0d", held_most, DEPTH);
+    $display("parity-check: %0d reads issued on completion checked", issues_checked);
     $display("parity-check: %s, %0d faults", failures == 0 ? "PASS" : "FAIL", failures);
   end
 
@@ -276,18 +324,28 @@ endmodule
 bind pfe_parity pfe_parity_check #(
   .DEPTH (DEPTH)
 ) u_parity_check (
-  .clk        (clk),
-  .rst        (rst),
-  .read_pins  (read_pins),
-  .read_addr  (read_addr),
-  .slot_grant (slot_grant),
-  .slot_addr  (slot_addr),
-  .wr_valid   (wr_valid),
-  .wr_addr    (wr_addr),
-  .er_valid   (er_valid),
-  .er_addr    (er_addr),
-  .form_pass  (form_pass),
-  .q_push     (q_push),
-  .q_free     (q_free),
-  .q_held     (q_held)
+  .clk             (clk),
+  .rst             (rst),
+  .read_pins       (read_pins),
+  .read_addr       (read_addr),
+  .slot_grant      (slot_grant),
+  .slot_addr       (slot_addr),
+  .wr_valid        (wr_valid),
+  .wr_addr         (wr_addr),
+  .er_valid        (er_valid),
+  .er_addr         (er_addr),
+  .form_pass       (form_pass),
+  .q_push          (q_push),
+  .q_free          (q_free),
+  .q_held          (q_held),
+  .q_ready         (q_ready),
+  .trailer_next    (trailer_next),
+  .cap_valid       (cap_valid),
+  .slot_req        (slot_req),
+  .parity_free     (parity_free),
+  .in_hi_slot      (in_hi_slot),
+  .in_hi_pair      (in_hi_pair),
+  .pass_active     (pass_active),
+  .settle          (settle),
+  .in_settle_start (in_settle_start)
 );

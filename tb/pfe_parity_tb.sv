@@ -10,12 +10,19 @@ module pfe_parity_tb;
   localparam int CHUNK_MIN = 512;
   localparam int CHUNK_MAX = 4096;
   localparam int STALL_LIMIT = 5000;
+  localparam int STRIPE_BYTES = SLOTS * DATA_BYTES;
 
   // Egress pattern of a slot page, and the longest burst that the egress
   // FIFO takes after a stall
   localparam int EGRESS_CYCLE = 7;
   localparam int EGRESS_READS = 4;
   localparam int BURST_LENGTH = 8;
+
+  // Case side_entry: chunk start offset in page 3, and the delay and length
+  // of the egress burst after row 508 of page 2, by stripe
+  localparam int SIDE_OFFSETS [8] = '{0, 5, 31, 32, 58, 64, 100, 127};
+  localparam int SIDE_DELAYS [8] = '{1, 2, 3, 1, 2, 3, 2, 1};
+  localparam int SIDE_BURSTS [8] = '{8, 12, 20, 32, 48, 10, 16, 60};
 
   logic clk = 1'b0;
   logic rst = 1'b1;
@@ -147,6 +154,8 @@ module pfe_parity_tb;
   int    stripes = 2;
   bit    aligned = 1'b1;
   int    seed = 1;
+  bit    headers = 1'b0;
+  int    chunk_bytes = 0;
   int    failures = 0;
   longint cycle = 0;
 
@@ -170,6 +179,12 @@ module pfe_parity_tb;
   int          pairs_done = 0;
   int          stripes_issued = 0;
   int          stripes_checked = 0;
+
+  // Intake output, with a header cycle ahead of each chunk
+  bit          ib_valid = 1'b0;
+  int          intake_left = 0;
+  int          chunk_lengths [$];
+  longint      drawn_bytes = 0;
 
   // Command stage and funnel stage 0
   logic         fc_valid = 1'b0;
@@ -209,6 +224,31 @@ module pfe_parity_tb;
   int          burst_left = 0;
   int          stripe_at_a = 0;
 
+  // Egress of slot 1 held until row 508 of the anchor page is at stage A
+  int          anchor_page = -1;
+  int          burst_offset = 9;
+  int          burst_reads = 10;
+  longint      now = 0;
+  longint      anchor_cycle = -1;
+  int          anchor_stripe = 0;
+  int          anchors = 0;
+  longint      slot1_done_cycle = -1;
+  int          refused = 0;
+  int          queue_peak = 0;
+  longint      queue_peak_cycle = -1;
+  longint      hold_rise_cycle = -1;
+  bit          hold_seen = 1'b0;
+
+  // Chunk starts that wait in the side registers
+  int          side_entries = 0;
+  int          side_hold_cycles = 0;
+  bit          side_valid_seen = 1'b0;
+  bit          side_pending = 1'b0;
+  bit          side_withheld = 1'b0;
+  longint      side_cycle = -1;
+  int          side_row = 0;
+  int          side_lane = 0;
+
   // Parity page read-back
   bit          reading_back = 1'b0;
   int          back_addr = 0;
@@ -229,12 +269,38 @@ module pfe_parity_tb;
     return (finished_row / 2) % every == 0;
   endfunction
 
+  // Find the next chunk start that case side_entry places in page 3
+  function automatic longint side_target(longint position);
+    longint target;
+    for (longint s = position / STRIPE_BYTES; s <= position / STRIPE_BYTES + 1; s++) begin
+      target = s * STRIPE_BYTES + 3 * DATA_BYTES + SIDE_OFFSETS[s % 8];
+      if (target > position)
+        return target;
+    end
+    return -1;
+  endfunction
+
   // Draw the next chunk length
+  // Case side_entry shortens a chunk so that the next one starts on the target,
+  // or leaves at least a shortest chunk before it.
   function automatic int chunk_length();
     int length;
-    length = CHUNK_MIN + $urandom_range(CHUNK_MAX - CHUNK_MIN);
-    if (aligned)
-      length = length / 32 * 32;
+    longint distance;
+    if (chunk_bytes > 0) begin
+      length = chunk_bytes;
+    end else begin
+      length = CHUNK_MIN + $urandom_range(CHUNK_MAX - CHUNK_MIN);
+      if (aligned)
+        length = length / 32 * 32;
+    end
+    if (test == "side_entry") begin
+      distance = side_target(drawn_bytes) - drawn_bytes;
+      if (distance <= CHUNK_MAX)
+        length = int'(distance);
+      else if (length > distance - CHUNK_MIN)
+        length = int'(distance - CHUNK_MIN);
+    end
+    drawn_bytes += length;
     return length;
   endfunction
 
@@ -286,6 +352,7 @@ module pfe_parity_tb;
     bit         issue_close;
     int         next_page;
     int         bytes;
+    int         length;
     int         sum;
     bit         row_end;
     bit         page_end;
@@ -303,15 +370,22 @@ module pfe_parity_tb;
       free_current = (page > 1 || (egress_done[page] && read_back[page])) && (page != 2 || parity_free);
       free_next = (next_page > 1 || (egress_done[next_page] && read_back[next_page]))
                   && (next_page != 2 || parity_free);
-      want = running && !close_pending && !gap_next;
+      want = running && !close_pending && !gap_next && (!headers || ib_valid);
       gap_next = 1'b0;
       take = want && !hold && (open_page || free_current) && (!last_row || free_next);
       issue_close = close_pending && !hold;
 
       // Draw the beat
-      if (chunk_left == 0) begin
+      if (chunk_left == 0 && !headers) begin
         chunk_left = chunk_length();
         chunk_first = 1'b1;
+      end else if (chunk_left == 0 && chunk_lengths.size() > 0) begin
+        chunk_left = chunk_lengths.pop_front();
+        chunk_first = 1'b1;
+      end
+      if (take && chunk_left == 0) begin
+        failures++;
+        $error("parity-tb: a beat is taken at cycle %0d with no chunk from the intake", now);
       end
       bytes = (chunk_left < 32) ? chunk_left : 32;
       for (int b = 0; b < 32; b++)
@@ -381,6 +455,23 @@ module pfe_parity_tb;
         if (stripes_issued == stripes)
           running = 1'b0;
       end
+
+      // Step the intake
+      // A chunk header takes the intake a cycle in which no beat is loaded,
+      // so a beat stream at full rate has a gap ahead of each chunk, unless
+      // the fill pointer holds the previous beat meanwhile.
+      if (headers && running) begin
+        if (intake_left == 0) begin
+          length = chunk_length();
+          chunk_lengths.push_back(length);
+          intake_left = (length + 31) / 32;
+          if (take)
+            ib_valid = 1'b0;
+        end else if (!ib_valid || take) begin
+          ib_valid = 1'b1;
+          intake_left--;
+        end
+      end
     end
   end
 
@@ -423,9 +514,13 @@ module pfe_parity_tb;
   // In case queue_full, pages ahead in the egress delay slot 1 until page 2
   // reaches late_row, so that its reads withhold the grants up to the end of
   // page 2, and a burst of reads in every cycle, as after an egress stall,
-  // starts a row later from stripe to stripe.
+  // starts a row later from stripe to stripe. Cases first_burst and side_entry
+  // hold slot 1 until burst_offset cycles after row 508 of the anchor page is
+  // at stage A, and then read it in burst_reads cycles in a row, as from an
+  // empty egress FIFO. The block sees the values of cycle now - 1.
   always @(posedge clk) begin
     int reader;
+    now++;
     if (rst) begin
       for (int k = 0; k < 2; k++) begin
         egress_waiting[k] = 1'b0;
@@ -442,12 +537,25 @@ module pfe_parity_tb;
           burst_left = BURST_LENGTH;
       end
 
+      // Note row 508 of the anchor page at stage A
+      if (anchor_page >= 0 && fbA_valid && !fbA_close && int'(fbA_page) == anchor_page && fbA_row == 9'(LAST_ROW)
+          && fbA_mask[31]) begin
+        anchor_cycle = now - 1;
+        anchor_stripe = stripe_at_a;
+        if (test == "side_entry") begin
+          burst_offset = SIDE_DELAYS[anchor_stripe % 8];
+          burst_reads = SIDE_BURSTS[anchor_stripe % 8];
+        end
+      end
+
       for (int k = 0; k < 2; k++) begin
         if (slot_page_done[k]) begin
           egress_waiting[k] = 1'b1;
           egress_done[k] <= 1'b0;
-          if (k == 1)
+          if (k == 1) begin
             late_seen = 1'b0;
+            slot1_done_cycle = now - 1;
+          end
         end
       end
       if (egress_waiting[0] && !egress_busy[1]) begin
@@ -455,11 +563,76 @@ module pfe_parity_tb;
         egress_busy[0] = 1'b1;
         egress_next[0] = 0;
       end
-      if (egress_waiting[1] && !egress_busy[0] && !egress_waiting[0] && (late_row < 0 || late_seen)) begin
+      if (egress_waiting[1] && !egress_busy[0] && !egress_waiting[0] && (late_row < 0 || late_seen) && anchor_page < 0) begin
         egress_waiting[1] = 1'b0;
         egress_busy[1] = 1'b1;
         egress_next[1] = 0;
       end
+
+      // Start the burst on slot 1, which must be done with slot 0 read out
+      if (anchor_cycle >= 0 && now == anchor_cycle + burst_offset) begin
+        anchors++;
+        if (!egress_waiting[1] || egress_busy[0] || egress_waiting[0] || egress_busy[1]) begin
+          failures++;
+          $error("parity-tb: slot 1 cannot start its burst at cycle %0d (slot 1 page done %0b, slot 0 reading %0b)",
+                 now, egress_waiting[1], egress_busy[0] || egress_waiting[0]);
+        end else begin
+          egress_waiting[1] = 1'b0;
+          egress_busy[1] = 1'b1;
+          egress_next[1] = 0;
+          burst_left = burst_reads;
+          $display("parity-tb: stripe %0d: row 508 of page %0d at stage A in cycle t = %0d, slot 1 page done at t%s%0d, slot 1 read in cycles t+%0d to t+%0d",
+                   anchor_stripe, anchor_page, anchor_cycle, slot1_done_cycle >= anchor_cycle ? "+" : "-",
+                   slot1_done_cycle >= anchor_cycle ? slot1_done_cycle - anchor_cycle : anchor_cycle - slot1_done_cycle,
+                   burst_offset, burst_offset + burst_reads - 1);
+        end
+      end
+
+      // Watch the first anchored stripe: refused slot requests, hold and queue
+      if (anchor_cycle >= 0 && anchors <= 1 && anchor_stripe == 0) begin
+        if (slot_er_valid[1] && pr_req0 && now - 1 >= anchor_cycle + burst_offset
+            && now - 1 < anchor_cycle + burst_offset + burst_reads)
+          refused++;
+        if (dut.hold && !hold_seen && hold_rise_cycle < 0)
+          hold_rise_cycle = now - 1;
+        if (int'(dut.q_held) > queue_peak) begin
+          queue_peak = int'(dut.q_held);
+          queue_peak_cycle = now - 1;
+        end
+      end
+      hold_seen = dut.hold;
+
+      // Follow chunk starts into the side registers and check the hold they raise
+      // A start counts for case side_entry when it lies in rows 0 to 3 of page 3
+      // and a slot read of page 2 (pair 254 or the trailer pair) is refused while
+      // it waits.
+      if (dut.next_entry) begin
+        side_cycle = now - 1;
+        side_row = int'(dut.in_offset[13:5]);
+        side_lane = int'(dut.in_offset[4:0]);
+        side_pending = dut.in_page == 3'd3 && side_row <= 3 && dut.trailer_armed;
+        side_withheld = 1'b0;
+        $display("parity-tb: chunk start at page %0d row %0d lane %0d goes to the side registers at cycle %0d",
+                 dut.in_page, side_row, side_lane, side_cycle);
+      end
+      if (dut.side_entry_valid && dut.trailer_armed && dut.slot_req && !dut.slot_grant)
+        side_withheld = 1'b1;
+      if (dut.form_trailer && side_pending) begin
+        side_pending = 1'b0;
+        if (side_withheld && anchor_page == 2) begin
+          side_entries++;
+          $display("parity-tb: stripe %0d: chunk start at page 3 row %0d lane %0d waited in the side registers from t+%0d, trailer pair formed at t+%0d (t: row 508 of page 2 at stage A)",
+                   anchor_stripe, side_row, side_lane, side_cycle - anchor_cycle, now - 1 - anchor_cycle);
+        end
+      end
+      if (side_valid_seen) begin
+        side_hold_cycles++;
+        if (!dut.hold) begin
+          failures++;
+          $error("parity-tb: hold is low at cycle %0d after side_entry_valid", now - 1);
+        end
+      end
+      side_valid_seen = dut.side_entry_valid;
 
       egress_phase = (egress_phase + 1) % EGRESS_CYCLE;
       reader = egress_busy[0] ? 0 : (egress_busy[1] ? 1 : -1);
@@ -590,12 +763,32 @@ module pfe_parity_tb;
         burst_first = LAST_ROW - 11;
         burst_rows = 12;
       end
+      "first_burst": begin
+        stripes = 1;
+        aligned = 1'b1;
+        headers = 1'b1;
+        chunk_bytes = CHUNK_MAX;
+        anchor_page = 1;
+        burst_offset = 9;
+        void'($value$plusargs("burst=%d", burst_reads));
+      end
+      "side_entry": begin
+        stripes = 8;
+        aligned = 1'b0;
+        headers = 1'b1;
+        anchor_page = 2;
+      end
       default: begin
         $error("parity-tb: unknown test %s", test);
         $finish;
       end
     endcase
     $display("parity-tb: test %s, %0d stripes, %s chunks", test, stripes, aligned ? "row-aligned" : "unaligned");
+    if (headers)
+      $display("parity-tb: a header cycle ahead of each chunk%s", chunk_bytes > 0 ? $sformatf(", chunks of %0d bytes", chunk_bytes) : "");
+    if (test == "first_burst")
+      $display("parity-tb: egress burst of %0d reads on slot 1 from t+%0d, t the cycle of row 508 of page 1 at stage A",
+               burst_reads, burst_offset);
 
     clear_stripe(0);
     clear_stripe(1);
@@ -608,6 +801,24 @@ module pfe_parity_tb;
     repeat (8) @(posedge clk);
 
     $display("parity-tb: hold high in %0d cycles, slot requests waited %0d cycles", hold_cycles, grant_waits);
+
+    // Check that the case reached its situation
+    if (test == "first_burst") begin
+      $display("parity-tb: %0d page 2 slot requests refused in the burst, hold rose at t+%0d, queue held at most %0d at t+%0d",
+               refused, hold_rise_cycle - anchor_cycle, queue_peak, queue_peak_cycle - anchor_cycle);
+      if (anchors != 1 || refused == 0) begin
+        failures++;
+        $error("parity-tb: first_burst did not reach its burst (%0d bursts, %0d refused requests)", anchors, refused);
+      end
+    end
+    if (test == "side_entry") begin
+      $display("parity-tb: %0d chunk starts of page 3 rows 0 to 3 in the side registers while the trailer pair waited behind refused slot reads, hold high in all %0d cycles after side_entry_valid",
+               side_entries, side_hold_cycles);
+      if (side_entries != stripes) begin
+        failures++;
+        $error("parity-tb: side_entry reached the side registers in %0d of %0d stripes", side_entries, stripes);
+      end
+    end
     if (failures == 0)
       $display("parity-tb: %s PASS, %0d stripes, %0d pairs checked", test, stripes, pairs_done);
     else

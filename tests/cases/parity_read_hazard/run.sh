@@ -14,8 +14,8 @@ work=$(realpath "$work")
 # while that pair's write is still due.
 cp "$rtl"/*.sv "$work/rtl/"
 unit="$work/rtl/pfe_parity.sv"
-sed -i 's/^\( *assign head_pair = trailer_next ? \)TRAILER_PAIR\( : entry_pair\[read_ptr\];\)$/\1LAST_PAIR\2/' "$unit"
-if ! grep -q "assign head_pair = trailer_next ? LAST_PAIR : entry_pair" "$unit"; then
+sed -i 's/^\( *assign head_pair = trailer_next ? \)TRAILER_PAIR\( : \)/\1LAST_PAIR\2/' "$unit"
+if ! grep -q "assign head_pair = trailer_next ? LAST_PAIR : " "$unit"; then
     echo "parity read hazard: no trailer pair address found in $rtl/pfe_parity.sv" >&2
     exit 1
 fi
