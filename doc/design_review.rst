@@ -294,3 +294,103 @@ Review of the revised plan
      - minor
      - Each is now stated in the specification or the interface description.
      - ``frames``, ``csr``, ``reset_core``
+
+Review of the parity pipeline
+-----------------------------
+
+Release 1.0 read each parity pair ahead of its bytes, so its read-modify-write turn was
+6 to 7 cycles at the full row rate against the 4 of the statement of work. The plan's
+parity paragraph was changed to read a pair only once its bytes are in, with a turn of
+3, and reviewed (P1 to P3). The microarchitecture's new parity section was then read
+against the requirements by a reviewer who had not written it, with a cycle model of
+the intake, the fill pointer, the ring and the slot grants (P4 to P9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 27 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Change
+     - Covered by
+   * - P1
+     - With page 1 initializing parity, stripe N+1's page 1 overwrites stripe N's parity
+       page while it still waits behind pages 2 to 5 at the egress. Held for the drain
+       instead, a stripe takes 3,756 cycles against 3,584 at the egress, and the intake
+       falls to 36.6 GB/s.
+     - serious
+     - Pages 0 and 1 leave parity alone and fill during the drain, page 2 initializes
+       from slots 0 and 1, and a stripe of one or two pages gets its parity in a pass of
+       its own (as release 1.0 already did).
+     - ``workload`` (intake figure), the model's parity check on every stripe of every run
+   * - P2
+     - Pages 3 onwards with one idle cycle between rows 2a and 2a+1: pair a reads at
+       2a+2, pair a+1 at an odd cycle, and pair a+2 waits two cycles for a free port. Up
+       to three pairs then stand between read and write, and with one held register the
+       read data of pair a would be replaced by pair a+1's before pair a's write.
+     - minor (serious with one held register)
+     - A write keeps its cycle, a read waits for a cycle with no write, and read data
+       moves through ``cap`` and the write register one stage a cycle.
+     - unit case ``idle_pairs``; the checker's turn and port checks in every run
+   * - P3
+     - The ring is full when row 508 reaches the unit, and the beats already under way
+       complete pair 254, the trailer pair and pair 0 of the next page, which find no
+       room.
+     - minor
+     - The intake is held while the ring has room for fewer pairs than the beats under
+       way can complete, three near a page end.
+     - unit case ``queue_full``; the checker's ring check in every run
+   * - P4
+     - The first draft of the section counted the beat at stage A among four beats under
+       way, one short, since a low ``hold`` still lets one more beat be taken. First
+       stripe, 4 KiB chunks, the egress reading slot 1 in ten consecutive cycles from 9
+       cycles after row 508 of page 1: pair 7 completes with four pairs waiting and the
+       ring full.
+     - serious (draft only)
+     - The rule counts the pair that the beat at stage A completes and four more beats;
+       the committed section and RTL already did.
+     - unit case ``first_burst``
+   * - P5
+     - The RTL issued each read one cycle later than the section's table, because the
+       read order saw a pair only once it was counted. Entries were held a cycle longer
+       and ``hold`` rose about one cycle in eleven at the full row rate, which costs the
+       intake about 10% in pages 3 onwards (model).
+     - minor (serious at seven slots)
+     - The pair that completes in the input stage heads the read order in the same
+       cycle (RTL commit ``3ff9d94``). The workload's intake rose from 38.43 to
+       38.46 GB/s.
+     - the checker's issue timing check, ``make parity-check-fail`` (``parity_issue_late``)
+   * - P6
+     - The section named only the ring's room as a reason for ``hold``, and gave no bound
+       for the side registers. A chunk starting in rows 0 to 3 of page 3 while page 2's
+       trailer pair waits behind egress reads stops the intake on ``side_entry_valid``.
+     - minor
+     - The section lists every term of ``hold`` and why one chunk start, one continuation
+       and one data end are enough.
+     - unit case ``side_entry``; the assertion on ``side_entry_valid`` and ``next_entry``
+   * - P7
+     - "Waits four cycles after the last row" was ambiguous: a slot request in the fourth
+       cycle would meet slot 1's write of row 511.
+     - note
+     - The section gives it in cycles (no slot read issued before ``t + 5``).
+     - the slot's assertion in every run
+   * - P8
+     - The plan counted three completions at a page end from row 508 and rows 0 to 2 of
+       the next page; those rows complete only pairs 254 and 0. The three-pair windows
+       are rows 505 to 508 and rows 507 to 1.
+     - note
+     - The section gives the windows, and the rule holds from row 504.
+     - unit cases ``queue_full`` and ``first_burst``
+   * - P9
+     - Stale text in the specification: the intake held "for a few cycles" without a
+       figure, writes said to wait behind egress reads on the parity macros, the
+       seven-slot rate claim, and the spacing argument of the old design.
+     - note
+     - The specification's Parity, Port schedule and Throughput sections are rewritten;
+       only six slots are simulated, and the rate at other slot counts is stated as
+       derived.
+     - ``workload`` (hold cycles, intake figure)
+
+Not run: a ``clk_fab`` reset placed in page 2 itself (``reset_fab`` resets during a data
+page and during the parity page), and any slot count other than six.

@@ -226,12 +226,12 @@ Pair queue
 
 The bytes of a pair collect in one entry of a ring of ``DEPTH`` entries (6). An entry
 holds the pair's 64 bytes, its address and a flag for page 2 (read from the slots).
-Pair 254 is known by its address, and its odd row is trailer row 509. The fill pointer names the entry of
-the open pair, the one that the next row completes. Lanes of the input stage are
+Pair 254 is known by its address, and its odd row is trailer row 509. The ring's write pointer names the entry
+of the open pair, the one that the next row completes. Lanes of the input stage are
 written into that entry, and wrapped lanes that start the next pair into the entry
 after it. Every lane of every row arrives exactly once (padding included), so an entry
 needs no clearing. A pair is complete when its odd row, or row 508, completes, and the
-fill pointer then moves on. Completed entries wait in order for their read, and an
+write pointer then moves on. Completed entries wait in order for their read, and an
 entry is freed in the cycle that its write data is formed.
 
 The trailer pair (rows 510 and 511) takes no entry. It is read right after pair 254,
@@ -244,12 +244,18 @@ already under way can complete. A beat that the fill pointer issues reaches stag
 cycles later, and ``hold`` is a register, so besides the beat at stage A four more beats
 can arrive after ``hold`` is computed. Four beats complete at most four rows. That is two
 pairs, or three when the row at stage A (or the last row seen there) is 504 or later,
-because row 508 completes pair 254 and row 1 of the next page completes pair 0. The room
-is ``DEPTH - 1`` less the completed entries not yet freed, since the open pair always
-keeps its entry, and the pair that the beat at stage A completes is counted as well.
-With five entries the hold rose so often that the sustained intake fell to 37.0 GB/s in
-the workload run, so the ring has six (38.43 GB/s). The checker of the bench fails if a
-pair completes while the ring is full.
+because rows 505 to 508, or 507, 508 and rows 0 and 1 of the next page, complete three
+pairs. The room is ``DEPTH - 1`` less the completed entries not yet freed, since the
+open pair always keeps its entry, and the pair that the beat at stage A completes is
+counted as well. With five entries the hold rose so often that the sustained intake
+fell to 37.0 GB/s in the workload run, so the ring has six. The checker of the bench
+fails if a pair completes while the ring is full.
+
+``hold`` also rises while a trailer entry of the next page waits in the side registers,
+while the pass of a short stripe runs, and from a close marker of one or two pages at
+stage A until the pass starts. The side registers hold one chunk start, one
+continuation and one data end. That is enough because at most five rows arrive after
+``hold`` rises and a chunk is at least 16 rows long.
 
 Read-modify-write pipeline
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -293,9 +299,11 @@ Every parity address is written once per page, and pages of a stripe are at leas
 specification shows each case). The unit has no forwarding path, and the bench fails
 any read that meets one.
 
-The first read of slot 0 or 1 for a stripe waits four cycles after the last row of
-page 0 or 1, so that it never meets that slot's trailer writes, and an assertion in
-the slot checks it. ``slots_read`` follows the last read of slots 0 and 1 for the
+The first read of slot 0 or 1 for a stripe must not meet that slot's trailer writes.
+With row 508 of page 0 or 1 at stage A in cycle ``t``, the slot writes its trailer rows
+in cycles ``t + 1`` to ``t + 4``, and the parity unit issues no slot read before cycle
+``t + 5``, so ``pr_req`` rises in ``t + 6`` at the earliest. An assertion in the slot
+checks it. ``slots_read`` follows the last read of slots 0 and 1 for the
 stripe (the trailer pair of page 2, or the end of the pass), and ``parity_done`` the
 last parity write. The fill pointer has already waited for the previous parity page
 before page 2 or a short close reaches the unit.

@@ -63,7 +63,9 @@ cycles. Every page of a stripe takes the same time at the egress, so the sustain
 rate of data pages is 51.2 x SLOTS / (SLOTS + 2) GB/s, 38.4 GB/s at six slots. The
 intake takes at most 44.8 GB/s less one header beat per chunk. The worst chunk for
 the intake is 513 bytes, one header and 17 data beats, or 39.9 GB/s, so the egress
-sets the rate at four to seven slots. From the second stripe of a flush on, while the
+sets the rate at four to seven slots. The parity unit also holds the intake for a
+few cycles at each page end (see Parity). Only six slots are simulated, so the figures
+for other slot counts are derived, not measured. From the second stripe of a flush on, while the
 host keeps up and ``eg_ready`` is high, the egress sends a beat in every ``clk_fab``
 cycle. The first stripe starts with an empty engine, so its pages leave as they fill.
 
@@ -248,8 +250,11 @@ the read data holds until the next read.
 Port schedule
 ~~~~~~~~~~~~~
 
-Every macro gives egress reads priority, and a write or a parity read that meets one
-waits, so the intake slows and the egress never does.
+Every macro gives egress reads priority. A slot's row write or a parity read of slots 0
+and 1 that meets an egress read waits, so the intake slows and the egress never does.
+The parity macros never see an egress read together with a parity read or write,
+because the parity unit starts a stripe only after the previous parity page has been
+accepted, and the drain starts only after the stripe's last parity write.
 
 ============== ==================================== ====================================
 Macros         Accesses                             Worst-case load per macro
@@ -296,66 +301,86 @@ after the last row of a page before it reads that slot.
 
 The parity unit rebuilds every row of every data page from the funnel bus with its
 own partial row and trailer, because slots in column pairs B and C have no path back
-to it. It handles a row pair once both rows are complete: the read opens when the odd
-row completes and the write follows when the read data is back. At the full row rate
-the parity macros are busy in every cycle from page 3 on, so the two trailer pairs
-at the end of each page (rows 508 to 511) are queued and the intake is held for a few
-cycles while they are written.
+to it. It collects each row pair in a ring of six pair entries and issues the pair's
+read only once the pair is complete, so intake gaps, slot reads that wait behind egress
+reads and the trailer pairs queued at a page end all wait before the read. From the
+read at the macro pins to the write at the macro pins a pair takes 3 ``clk_core``
+cycles in every case (the microarchitecture gives the pipeline cycle by cycle). At the
+full row rate the parity macros are busy in every cycle from page 3 on, so at the end
+of each page the trailer pair (rows 510 and 511) adds a read and a write, and the
+intake is held for a few cycles while the ring drains (in the workload run, 296 cycles
+of hold over its 58 data pages).
+
+Read-modify-write turn
+~~~~~~~~~~~~~~~~~~~~~~
+
+The turn of a pair is counted in ``clk_core`` cycles from the clock edge at which its
+read is sampled at the macro pins (the parity macros for pages 3 onwards, slots 0 and 1
+for page 2 and the pass) to the edge at which its write is sampled at the parity
+macros. It must be at most 4 cycles. The pipeline after the read never stalls: read
+data is taken into ``cap`` one cycle after the read, the write data is formed from it
+and the entry's bytes in the next cycle, and the write follows, so the turn is 3 in
+every case. A parity read is issued only for an edge at which no write is due, so the
+writes keep their cycles and a read waits up to two cycles for a free one.
+
+The checker of the bench (``tb/pfe_parity_check.sv``) is bound into the parity unit in
+every run of ``make parity-check`` and fails any turn over 4 cycles. The table gives the
+largest turn it saw in each case, from the twelve bench runs and the three runs of the
+parity unit testbench (``tb/pfe_parity_tb.sv``).
+
+======================================================= ============================ ============
+Case                                                    Runs                         Largest turn
+======================================================= ============================ ============
+Pages 3 onwards at the full row rate                    ``workload``, ``full_rate``  3
+Page 2, reads of slots 0 and 1 behind egress reads      ``queue_full``               3
+Trailer pairs 254 and 255                               every run with a full page   3
+Padding rows at the end of the stream                   ``eos``                      3
+Stripe of one or two pages (pass)                       ``eos``, ``frames``, ``csr`` 3
+One idle cycle between the rows of a pair               ``idle_pairs``               3
+Page end with four beats under way and the ring near    ``queue_full``               3
+full
+Intake stalls and resets                                ``stalls``, ``reset_core``,  3
+                                                        ``reset_fab``, ``reset_all``
+======================================================= ============================ ============
+
+The ring held at most 5 of its 6 entries in any run (``make parity-check`` at commit
+``4d2dfe5``).
 
 Read and write spacing
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The parity unit has no forwarding path, so a read of a row pair must never meet a
-write to the same address that is still pending. A pair's read-modify-write is open
-from its read at the macro pins until its write, and the read is normally issued
-ahead of the pair's bytes. Note that no later read of the same address can fall
-inside that window:
+write to the same address that is still in flight. A pair's read-modify-write is open
+for the 3 cycles from its read to its write. No other read of the same address can
+fall inside that window:
 
-* The three accumulators take pairs in order (pair modulo 3), and pairs are written
-  in order. The read of pair ``a`` of a page is issued only after pair ``a - 3`` (for
-  the first three pairs, pair ``252 + a`` of the previous page) has been written
-  out, which is at least 503 rows of intake after the write of pair
-  ``a`` of the previous page. The intake completes at most one row per ``clk_core``
-  cycle, padding included, and a stalled intake delays both ends alike.
-* The trailer pair (rows 510 and 511) is read only after row 508 of its page, 509
-  rows after the previous page's trailer pair.
-* Page 2 writes every pair without reading it, and a stripe of one or two pages
-  writes its pass without any read.
+* Every parity address is written once per page of a stripe, in pair order, and the
+  next read of that address belongs to the same pair of the next page. Between the two
+  lie at least the 509 rows of that page, and the intake completes at most one row per
+  ``clk_core`` cycle, padding included.
+* The trailer pair is read right after pair 254 of its page, 509 rows after the
+  previous page's trailer pair.
+* Page 2 and the pass read slots 0 and 1, never the parity macros.
 * Nothing of a stripe is read or written in the parity SRAMs until the previous
   stripe's parity page has been accepted, and the drain begins only after the
   stripe's last write. A ``clk_fab`` reset during the parity page only prolongs the
-  drain.
+  drain. A ``clk_core`` reset ends the flush and every turn in flight with it.
 
-The table gives the fewest ``clk_core`` cycles from a write of one parity address to
-the next write and to the next read by the parity unit, as seen over the twelve bench
-runs at six slots with the spacing check of the bench bound in (the four-state
-simulator and Verilator, whichever saw fewer).
+The checker fails any parity or egress read of an address whose read-modify-write is
+open. The table gives the fewest ``clk_core`` cycles from a write of one parity
+address to the next write and to the next read, over the same runs.
 
 ====================================== ======== =============== ====================
 Case                                   Bound    Write to write  Write to next read
 ====================================== ======== =============== ====================
-Page 2 initialization, then page 3     503 rows 513             508
-Pages 3 onwards, pairs 0 to 253        503 rows 513             509
-Trailer pair 254 (rows 508, 509)       503 rows 513             508
-Trailer pair 255 (rows 510, 511)       509 rows 513             510
-Last page to the next stripe           2 pages  1570            no read in page 2
-Stripe of one or two pages (pass)      1 page   1382            no read in the pass
-Padding at the end of the stream       503 rows 515             510
-``clk_fab`` reset in the parity page   2 pages  2990            no read in page 2
+Page 2 initialization, then page 3     509 rows 512             509
+Pages 3 onwards                        509 rows 513             510
+Stripe of one or two pages (pass)      1 page   652             no read in the pass
 ====================================== ======== =============== ====================
 
-The padding figures come from the end-of-stream run, whose flushes end in padded
-pages and stripes of one to six data pages. A ``clk_core`` reset cuts the flush, and the
-next flush starts from an empty engine. Across it the bench saw 650 cycles between
-two pass writes of one pair. The parity drain reads an address at least 405 cycles
-after its last write.
-
-The turn itself, from the read at the macro pins to the write, is 6 to 7 cycles at
-the full row rate and was seen at up to 58 cycles in the run with intake gaps,
-where a pair whose read has returned waits for its bytes. The statement of work
-asks for a turn of at most 4 cycles, which the design does not meet. Since the next
-read of an address comes over 500 cycles after its write, no read meets an open
-read-modify-write, and no forwarding path is needed.
+The 652 cycles between two pass writes of one pair were seen across a ``clk_core``
+reset in ``reset_all``, which ends the flush, so the next flush starts from an empty
+engine. The parity drain reads an address at least 259 cycles after its last write.
 
 Resets
 ------

@@ -53,15 +53,45 @@ rebuild      one data page rebuilt from the parity page and the other pages
 
 Every reset is applied for exactly the minimum length of 24 ns.
 
-The parity spacing check (``tb/pfe_parity_check.sv``) is bound into ``pfe_parity``
-when the bench is built with it on the RTL. In every run it fails a parity read of an
-address whose read-modify-write is still open, or that comes within the 4-cycle turn
-of the address's last write, and prints the fewest cycles seen between writes of one
-pair and from a write to the next read (see the specification, Parity). Sign-off
-builds the bench without it, because the bench may reach only the ports and also
-runs on netlists. ``make parity-check`` runs every bench test with it, and ``make
-parity-check-fail`` (``tests/cases/parity_read_hazard``) shows it failing on an RTL
-copy that reads the pair before its own. CI runs both.
+The parity checker (``tb/pfe_parity_check.sv``) is bound into ``pfe_parity`` when the
+bench is built with it on the RTL. In every run it fails:
+
+* a parity write more than 4 cycles after its read at the macro pins, or a write with
+  no open read;
+* a parity macro offered two accesses in one cycle;
+* a pair that completes while the ring of pair entries is full;
+* a parity or egress read of an address whose read-modify-write is open (the unit has
+  no forwarding path);
+* a completed pair at the head of an empty read order, with the port free, whose read
+  is not issued in the next cycle.
+
+It prints the largest turn, the ring's highest fill and the fewest cycles between
+writes of one pair and from a write to the next read (see the specification, Parity).
+Sign-off builds the bench without it, because the bench may reach only the ports and
+also runs on netlists. The parity unit testbench (``tb/pfe_parity_tb.sv``) drives the
+unit alone with the fill pointer's ``hold`` timing and the real slots 0 and 1, and
+checks every row of the parity page against its own model, trailer rows included:
+
+============ =========================================================================
+Test         What it covers
+============ =========================================================================
+full_rate    stripes at the full row rate
+idle_pairs   one idle cycle between the rows of every pair (review finding P2)
+queue_full   a page end with four beats under way and the ring nearly full, slot
+             reads refused by egress bursts (P3)
+first_burst  the first stripe with the egress reading slot 1 in a burst at the start of
+             page 2 (P4)
+side_entry   a chunk start in rows 0 to 3 of page 3 while page 2's trailer pair waits
+             (P6)
+============ =========================================================================
+
+``make parity-check`` runs every bench test and every unit case with the checker, and
+``make parity-check-fail`` shows it failing on RTL copies that read a pair twice
+(``parity_read_hazard``), write two cycles late (``parity_turn_late``) and issue a
+read a cycle late (``parity_issue_late``). CI runs both. The unit testbench's
+``queue_full`` case found the one fault of the new parity unit before layout: the
+hold sum was three bits wide and wrapped at 8, so ``hold`` fell with the ring full
+(fixed in RTL commit ``4d2dfe5``).
 
 Results
 -------
@@ -113,12 +143,6 @@ Weaknesses
 * A W1C write of DONE in the very cycle in which the DONE event arrives cannot be
   aligned from the ports, so it is not tested.
 * An end-of-stream header without ``in_last`` is not tested.
-* The parity read-modify-write turn is 6 to 7 cycles at the full row rate, from the
-  read at the macro pins to the write, against the 4 cycles of the statement of
-  work (specification, Parity). The spacing check shows that no read meets an open
-  read-modify-write, so the longer turn costs no forwarding, but the figure is not
-  met.
-* The spacing check's branch for a read that meets a still pending write has not
-  been seen failing: the planted fault and the threshold test both fail through
-  the turn check. Its bounds are derived from the RTL and seen in simulation at six
-  slots, not proved.
+* The parity checker's bounds are derived from the RTL and seen in simulation at six
+  slots, not proved. The read that meets an open read-modify-write is seen failing
+  only on the planted copy that reads pair 254's address for the trailer pair.
