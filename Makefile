@@ -255,7 +255,7 @@ scan-shift: $(BUILD)/final.done
 
 # Parity turn, port, issue and spacing checks in every bench run and the parity
 # unit testbench, and their tests on RTL copies that read a pair twice, write
-# late or read a completed pair late
+# late, read a completed pair late or drop slots_read after a short stripe
 parity-check:
 	SIM="$(SIM)" scripts/parity_check.sh rtl $(BUILD)/parity_check
 
@@ -263,6 +263,7 @@ parity-check-fail:
 	SIM="$(SIM)" WORK=$(BUILD)/tests/parity_read_hazard tests/cases/parity_read_hazard/run.sh rtl
 	SIM="$(SIM)" WORK=$(BUILD)/tests/parity_turn_late tests/cases/parity_turn_late/run.sh rtl
 	SIM="$(SIM)" WORK=$(BUILD)/tests/parity_issue_late tests/cases/parity_issue_late/run.sh rtl
+	SIM="$(SIM)" WORK=$(BUILD)/tests/parity_slots_read tests/cases/parity_slots_read/run.sh rtl
 
 scan-shift-fail: $(BUILD)/final.done
 	SIM="$(SIM)" WORK=$(BUILD)/tests/scan_shift_broken tests/cases/scan_shift_broken/run.sh $(BUILD)/final.v $(FLOW_RESULTS)/scan_chains.txt

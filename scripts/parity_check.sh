@@ -13,7 +13,7 @@ mkdir -p "$work"
 work=$(realpath "$work")
 : "${SIM:?SIM must name the simulator command, as the tools make include does}"
 # Unit cases, each with its burst length after a colon where it takes one
-unit_tests="full_rate idle_pairs queue_full first_burst first_burst:5 first_burst:23 first_burst:41 first_burst:60 side_entry"
+unit_tests="full_rate idle_pairs queue_full first_burst first_burst:5 first_burst:23 first_burst:41 first_burst:60 side_entry short_stripes"
 
 # List the sources with the checker bound in
 {
@@ -79,7 +79,7 @@ for run in $unit_tests; do
     log="$work/unit_$name.log"
     simulator=0
     $SIM -f "$work/unit.f" --top pfe_parity_tb +test=$test $plusargs > "$log" 2>&1 || simulator=$?
-    grep -h "^parity-tb: hold\|^parity-tb: .*refused\|^parity-tb: .*in the side registers while\|^parity-tb: .*PASS\|^parity-tb: .*FAIL" "$log" || true
+    grep -h "^parity-tb: hold\|^parity-tb: slots_read pulsed\|^parity-tb: .*refused\|^parity-tb: .*in the side registers while\|^parity-tb: .*stripes of one page\|^parity-tb: .*PASS\|^parity-tb: .*FAIL" "$log" || true
     judge "unit $name" "$log" $simulator "parity-tb: $test PASS"
 done
 

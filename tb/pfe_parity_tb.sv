@@ -24,6 +24,11 @@ module pfe_parity_tb;
   localparam int SIDE_DELAYS [8] = '{1, 2, 3, 1, 2, 3, 2, 1};
   localparam int SIDE_BURSTS [8] = '{8, 12, 20, 32, 48, 10, 16, 60};
 
+  // Case short_stripes: pages of each stripe, and the row of its last page
+  // from which the stream is padded (-1 ends it on the page boundary)
+  localparam int SHORT_PAGES [10] = '{1, 2, 6, 2, 1, 1, 2, 6, 1, 2};
+  localparam int SHORT_PAD_ROWS [10] = '{-1, -1, -1, 300, 100, -1, -1, -1, 17, 508};
+
   logic clk = 1'b0;
   logic rst = 1'b1;
 
@@ -163,6 +168,7 @@ module pfe_parity_tb;
   logic [255:0] expect_rows [2][512];
   int           entry_count [2][SLOTS];
   logic [15:0]  entries [2][SLOTS][33];
+  int           data_end [2][SLOTS];
 
   // Fill pointer, as in the top
   int          lane = 0;
@@ -172,7 +178,11 @@ module pfe_parity_tb;
   bit          last_row = 1'b0;
   int          stripe = 0;
   bit          close_pending = 1'b0;
+  int          close_pages = SLOTS;
   bit          running = 1'b0;
+  bit          padding = 1'b0;
+  bit          flush_ending = 1'b0;
+  int          short_closed [2] = '{0, 0};
   int          chunk_left = 0;
   bit          chunk_first = 1'b0;
   bit          gap_next = 1'b0;
@@ -195,6 +205,7 @@ module pfe_parity_tb;
   logic [2:0]   fc_page = '0;
   logic         fc_wrap = 1'b0;
   logic         fc_cstart = 1'b0;
+  logic         fc_pad = 1'b0;
   logic         fc_close = 1'b0;
   logic [3:0]   fc_pages = '0;
 
@@ -206,6 +217,7 @@ module pfe_parity_tb;
   logic [2:0]   s0_page = '0;
   logic         s0_wrap = 1'b0;
   logic         s0_cstart = 1'b0;
+  logic         s0_pad = 1'b0;
   logic         s0_close = 1'b0;
   logic [3:0]   s0_pages = '0;
 
@@ -280,6 +292,15 @@ module pfe_parity_tb;
     return -1;
   endfunction
 
+  // Pages of a stripe, and the row from which its last page is padded
+  function automatic int stripe_pages(int at_stripe);
+    return (test == "short_stripes") ? SHORT_PAGES[at_stripe % 10] : SLOTS;
+  endfunction
+
+  function automatic int pad_row(int at_stripe);
+    return (test == "short_stripes") ? SHORT_PAD_ROWS[at_stripe % 10] : -1;
+  endfunction
+
   // Draw the next chunk length
   // Case side_entry shortens a chunk so that the next one starts on the target,
   // or leaves at least a shortest chunk before it.
@@ -324,7 +345,7 @@ module pfe_parity_tb;
     for (int w = 0; w < 33; w++)
       rows[16*w +: 16] = (w < entry_count[bank][at_page]) ? entries[bank][at_page][w] : 16'hFFFF;
     rows[16*33 +: 16] = 16'(entry_count[bank][at_page]);
-    rows[16*34 +: 16] = 16'(DATA_BYTES);
+    rows[16*34 +: 16] = 16'((data_end[bank][at_page] >= 0) ? data_end[bank][at_page] : DATA_BYTES);
     rows[16*35 +: 16] = 16'(at_page);
     expect_rows[bank][509] ^= rows[255:0];
     expect_rows[bank][510] ^= rows[511:256];
@@ -336,14 +357,19 @@ module pfe_parity_tb;
     bank = at_stripe % 2;
     for (int r = 0; r < 512; r++)
       expect_rows[bank][r] = '0;
-    for (int p = 0; p < SLOTS; p++)
+    for (int p = 0; p < SLOTS; p++) begin
       entry_count[bank][p] = 0;
+      data_end[bank][p] = -1;
+    end
   endtask
 
   // Issue beats as the fill pointer does
   // A beat issued in cycle t is at stage A in cycle t + 3, and the issue in
   // cycle t follows the hold computed in cycle t - 1, so besides the beat at
-  // stage A four more arrive after hold is computed.
+  // stage A four more arrive after hold is computed. A stripe of one or two
+  // pages ends its flush, and the next flush starts only once all its pages
+  // have left. That start frees slots 0 and 1 whether or not slots_read has
+  // pulsed, as in the top.
   always @(posedge clk) begin
     bit         want;
     bit         free_current;
@@ -363,6 +389,22 @@ module pfe_parity_tb;
       fc_valid <= 1'b0;
     end else begin
       next_page = (page == SLOTS - 1) ? 0 : page + 1;
+
+      // Start the next flush after a short stripe
+      if (flush_ending && stripes_checked == stripes_issued && egress_done == 2'b11 && !egress_waiting[0]
+          && !egress_waiting[1]) begin
+        flush_ending = 1'b0;
+        read_back = '{1'b1, 1'b1};
+      end
+
+      // End the stream of a short stripe at its pad row
+      if (running && !padding && open_page && lane == 0 && page == stripe_pages(stripe) - 1
+          && row == pad_row(stripe)) begin
+        padding = 1'b1;
+        data_end[stripe % 2][page] = row * 32;
+        chunk_left = 0;
+      end
+
       // A slot of page 0 or 1 is free once its page has left and the
       // stripe has read it back
       if (slots_read)
@@ -370,26 +412,31 @@ module pfe_parity_tb;
       free_current = (page > 1 || (egress_done[page] && read_back[page])) && (page != 2 || parity_free);
       free_next = (next_page > 1 || (egress_done[next_page] && read_back[next_page]))
                   && (next_page != 2 || parity_free);
-      want = running && !close_pending && !gap_next && (!headers || ib_valid);
+      want = running && !close_pending && !flush_ending && !gap_next && (padding || !headers || ib_valid);
       gap_next = 1'b0;
-      take = want && !hold && (open_page || free_current) && (!last_row || free_next);
+      take = want && !hold && (padding || ((open_page || free_current) && (!last_row || free_next)));
       issue_close = close_pending && !hold;
 
       // Draw the beat
-      if (chunk_left == 0 && !headers) begin
+      if (padding) begin
+        chunk_first = 1'b0;
+      end else if (chunk_left == 0 && !headers) begin
         chunk_left = chunk_length();
         chunk_first = 1'b1;
       end else if (chunk_left == 0 && chunk_lengths.size() > 0) begin
         chunk_left = chunk_lengths.pop_front();
         chunk_first = 1'b1;
       end
-      if (take && chunk_left == 0) begin
+      if (take && !padding && chunk_left == 0) begin
         failures++;
         $error("parity-tb: a beat is taken at cycle %0d with no chunk from the intake", now);
       end
-      bytes = (chunk_left < 32) ? chunk_left : 32;
+      if (padding)
+        bytes = 32 - lane;
+      else
+        bytes = (chunk_left < 32) ? chunk_left : 32;
       for (int b = 0; b < 32; b++)
-        beat_data[8*b +: 8] = (b < bytes) ? 8'($urandom) : 8'h00;
+        beat_data[8*b +: 8] = (b < bytes && !padding) ? 8'($urandom) : 8'h00;
       sum = lane + bytes;
       row_end = sum >= 32;
       page_end = last_row && row_end;
@@ -403,10 +450,11 @@ module pfe_parity_tb;
       fc_page <= 3'(page);
       fc_wrap <= wrap && !close_pending;
       fc_cstart <= running && chunk_first && !close_pending;
+      fc_pad <= padding && !close_pending;
       fc_close <= close_pending;
-      fc_pages <= 4'(SLOTS);
+      fc_pages <= 4'(close_pages);
 
-      if (take) begin
+      if (take && !padding) begin
         // Add its bytes to the expected page
         if (chunk_first && entry_count[stripe % 2][page] < 33) begin
           entries[stripe % 2][page][entry_count[stripe % 2][page]] = 16'(row * 32 + lane);
@@ -426,7 +474,9 @@ module pfe_parity_tb;
           gap_next = 1'b1;
         chunk_left -= bytes;
         chunk_first = 1'b0;
+      end
 
+      if (take) begin
         // Step the pointer
         if (!open_page && page <= 1)
           read_back[page] = 1'b0;
@@ -437,8 +487,18 @@ module pfe_parity_tb;
           row = 0;
           last_row = 1'b0;
           open_page = wrap;
-          if (page == SLOTS - 1) begin
+          if (page == stripe_pages(stripe) - 1) begin
             close_pending = 1'b1;
+            close_pages = stripe_pages(stripe);
+            if (close_pages < SLOTS) begin
+              $display("parity-tb: stripe %0d closes after %0d page%s, %s", stripe, close_pages,
+                       close_pages == 1 ? "" : "s", padding ? $sformatf("padded from row %0d", pad_row(stripe))
+                       : "on the page boundary");
+              short_closed[close_pages - 1]++;
+              next_page = 0;
+              padding = 1'b0;
+              chunk_left = 0;
+            end
             stripe++;
             stripes_issued++;
           end
@@ -452,6 +512,8 @@ module pfe_parity_tb;
       // Send the close marker, then stop after the last stripe
       if (issue_close) begin
         close_pending = 1'b0;
+        if (close_pages < SLOTS)
+          flush_ending = 1'b1;
         if (stripes_issued == stripes)
           running = 1'b0;
       end
@@ -493,6 +555,7 @@ module pfe_parity_tb;
     s0_page <= fc_page;
     s0_wrap <= fc_valid && fc_wrap;
     s0_cstart <= fc_valid && fc_cstart;
+    s0_pad <= fc_valid && fc_pad;
     s0_close <= fc_valid && fc_close;
     s0_pages <= fc_pages;
 
@@ -504,7 +567,7 @@ module pfe_parity_tb;
     fbA_page <= s0_page;
     fbA_wrap <= s0_wrap;
     fbA_cstart <= s0_cstart;
-    fbA_pad <= 1'b0;
+    fbA_pad <= s0_pad;
     fbA_close <= s0_close;
     fbA_pages <= s0_pages;
   end
@@ -716,8 +779,18 @@ module pfe_parity_tb;
     end
   end
 
-  // Check the slot read-back pulse, once for each stripe
+  // Check the slot read-back pulse
+  // The last read of slots 0 and 1 for a stripe is the grant of address 255,
+  // for page 2's trailer pair or for the pass, after 256 slot reads. slots_read
+  // must pulse in the cycle after that grant and at no other time, once for
+  // each stripe.
   int slots_read_count = 0;
+  int slots_read_faults = 0;
+  int stripe_pulses = 0;
+  int stripe_grants = 0;
+  int single_grants = 0;
+  bit pulse_due = 1'b0;
+  longint last_grant_cycle = -1;
   int parity_done_count = 0;
   int hold_cycles = 0;
   int grant_waits = 0;
@@ -728,15 +801,53 @@ module pfe_parity_tb;
         hold_cycles++;
       if (pr_req0 && !(pr_gnt0 && (pr_gnt1 || !pr_req1)))
         grant_waits++;
-      if (slots_read)
+
+      // Match the pulse to the last slot read
+      if (slots_read) begin
         slots_read_count++;
-      if (parity_done) begin
-        parity_done_count++;
-        if (slots_read_count != parity_done_count) begin
+        stripe_pulses++;
+        if (!pulse_due) begin
+          slots_read_faults++;
           failures++;
-          $error("parity-tb: parity_done %0d at cycle %0d after %0d slots_read pulses", parity_done_count, cycle,
-                 slots_read_count);
+          $error("parity-tb: slots_read at cycle %0d without a grant of address 255 in the cycle before, %0d slot reads of stripe %0d done",
+                 cycle, stripe_grants, parity_done_count);
         end
+      end else if (pulse_due) begin
+        slots_read_faults++;
+        failures++;
+        $error("parity-tb: no slots_read at cycle %0d after the last slot read of stripe %0d (address 255) at cycle %0d",
+               cycle, parity_done_count, last_grant_cycle);
+      end
+      pulse_due = 1'b0;
+
+      // Count the slot reads of the stripe
+      if (pr_req0 && pr_gnt0 && (pr_gnt1 || !pr_req1)) begin
+        stripe_grants++;
+        if (!pr_req1)
+          single_grants++;
+        if (pr_addr == 8'd255) begin
+          if (stripe_grants != 256) begin
+            slots_read_faults++;
+            failures++;
+            $error("parity-tb: slot read of address 255 at cycle %0d is read %0d of stripe %0d, expected 256",
+                   cycle, stripe_grants, parity_done_count);
+          end
+          pulse_due = 1'b1;
+          last_grant_cycle = cycle;
+          stripe_grants = 0;
+        end
+      end
+
+      // Expect one pulse in each stripe
+      if (parity_done) begin
+        if (stripe_pulses != 1) begin
+          slots_read_faults++;
+          failures++;
+          $error("parity-tb: parity_done of stripe %0d at cycle %0d after %0d slots_read pulses in the stripe, expected 1",
+                 parity_done_count, cycle, stripe_pulses);
+        end
+        parity_done_count++;
+        stripe_pulses = 0;
       end
     end
   end
@@ -778,6 +889,10 @@ module pfe_parity_tb;
         headers = 1'b1;
         anchor_page = 2;
       end
+      "short_stripes": begin
+        stripes = 10;
+        aligned = 1'b1;
+      end
       default: begin
         $error("parity-tb: unknown test %s", test);
         $finish;
@@ -801,6 +916,13 @@ module pfe_parity_tb;
     repeat (8) @(posedge clk);
 
     $display("parity-tb: hold high in %0d cycles, slot requests waited %0d cycles", hold_cycles, grant_waits);
+    $display("parity-tb: slots_read pulsed %0d times in %0d stripes, %0d faults", slots_read_count, parity_done_count,
+             slots_read_faults);
+    if (slots_read_count != stripes || parity_done_count != stripes) begin
+      failures++;
+      $error("parity-tb: %0d slots_read pulses and %0d parity_done pulses in %0d stripes", slots_read_count,
+             parity_done_count, stripes);
+    end
 
     // Check that the case reached its situation
     if (test == "first_burst") begin
@@ -817,6 +939,23 @@ module pfe_parity_tb;
       if (side_entries != stripes) begin
         failures++;
         $error("parity-tb: side_entry reached the side registers in %0d of %0d stripes", side_entries, stripes);
+      end
+    end
+    if (test == "short_stripes") begin
+      int expect_single;
+      int expect_double;
+      expect_single = 0;
+      expect_double = 0;
+      for (int s = 0; s < stripes; s++) begin
+        expect_single += int'(stripe_pages(s) == 1);
+        expect_double += int'(stripe_pages(s) == 2);
+      end
+      $display("parity-tb: %0d stripes of one page and %0d of two pages closed and read back, %0d slot reads without slot 1",
+               short_closed[0], short_closed[1], single_grants);
+      if (short_closed[0] != expect_single || short_closed[1] != expect_double || single_grants != 256 * expect_single) begin
+        failures++;
+        $error("parity-tb: short_stripes expected %0d one-page and %0d two-page stripes and %0d slot reads without slot 1",
+               expect_single, expect_double, 256 * expect_single);
       end
     end
     if (failures == 0)
