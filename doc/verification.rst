@@ -70,25 +70,30 @@ writes of one pair and from a write to the next read (see the specification, Par
 Sign-off builds the bench without it, because the bench may reach only the ports and
 also runs on netlists. The parity unit testbench (``tb/pfe_parity_tb.sv``) drives the
 unit alone with the fill pointer's ``hold`` timing and the real slots 0 and 1, and
-checks every row of the parity page against its own model, trailer rows included:
+checks every row of the parity page against its own model, trailer rows included,
+and exactly one ``slots_read`` pulse per stripe, right after the last read of slots 0
+and 1:
 
-============ =========================================================================
-Test         What it covers
-============ =========================================================================
-full_rate    stripes at the full row rate
-idle_pairs   one idle cycle between the rows of every pair (review finding P2)
-queue_full   a page end with four beats under way and the ring nearly full, slot
-             reads refused by egress bursts (P3)
-first_burst  the first stripe with the egress reading slot 1 in a burst at the start of
-             page 2 (P4)
-side_entry   a chunk start in rows 0 to 3 of page 3 while page 2's trailer pair waits
-             (P6)
-============ =========================================================================
+============= ========================================================================
+Test          What it covers
+============= ========================================================================
+full_rate     stripes at the full row rate
+idle_pairs    one idle cycle between the rows of every pair (review finding P2)
+queue_full    a page end with four beats under way and the ring nearly full, slot
+              reads refused by egress bursts (P3)
+first_burst   the first stripe with the egress reading slot 1 in a burst of 5 to 60
+              cycles at the start of page 2 (P4)
+side_entry    a chunk start in rows 0 to 3 of page 3 while page 2's trailer pair waits
+              (P6)
+short_stripes stripes of one and two pages, some padded, closed between full stripes:
+              the pass and its parity page
+============= ========================================================================
 
 ``make parity-check`` runs every bench test and every unit case with the checker, and
 ``make parity-check-fail`` shows it failing on RTL copies that read a pair twice
-(``parity_read_hazard``), write two cycles late (``parity_turn_late``) and issue a
-read a cycle late (``parity_issue_late``). CI runs both. The unit testbench's
+(``parity_read_hazard``), write two cycles late (``parity_turn_late``), issue a
+read a cycle late (``parity_issue_late``) and drop ``slots_read`` after a pass
+(``parity_slots_read``). CI runs both. The unit testbench's
 ``queue_full`` case found the one fault of the new parity unit before layout: the
 hold sum was three bits wide and wrapped at 8, so ``hold`` fell with the ring full
 (fixed in RTL commit ``4d2dfe5``).
@@ -112,9 +117,12 @@ Mutants                      passes the bars (28 of 30 and 17 of 20, run release
 Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
-Each survivor was applied by hand to a copy of the RTL and run against all twelve
-runs, and a probe copy of the RTL counted the cycles in which the mutant would act
-differently. None of these can be caught from the ports by a bench of this length.
+The first five survivors were applied by hand to a copy of the RTL and run against
+all twelve runs, and a probe copy of the RTL counted the cycles in which the mutant
+would act differently. None of them can be caught from the ports by a bench of this
+length. The sixth came with the new parity unit (sign-off's draw on commit
+``3ff9d94``); it was applied to a copy of the RTL and run in the parity unit
+testbench, which fails on it.
 
 ======================================== ===================================================
 Mutant                                   Reason
@@ -133,6 +141,12 @@ slot lane 30 mask stuck at 1             Unreachable: a beat that starts at lane
                                          on the same edge.
 egress ``~head_split``                   Unreachable: the odd row leaves first and clears
                                          the split in the cycle that it loads the head.
+parity ``slot_kind == KIND_PASS`` stuck  Not seen at the ports: a stripe of one or two pages
+at 0 (``slots_read``)                    only ends a flush, and the next flush's start frees
+                                         slots 0 and 1 whatever ``slots_read`` did. The
+                                         parity unit testbench catches it (case
+                                         ``short_stripes``, planted in
+                                         ``parity_slots_read``).
 ======================================== ===================================================
 
 Weaknesses
