@@ -70,6 +70,46 @@ foreach net [$block getNets] {
   incr sync_scan_count
 }
 
+# Move each clock gate to the centre of its registers
+# Global placement puts a gate beside its enable logic, since the clock net
+# does not pull it, and the tree builder then moves it to its registers: the
+# gate of slot 1 moved 165 um, which left its scan enable input at the end of a
+# tree leaf in column pair C with 399 ps of slew. Placed here first, the gates
+# join the enable tree where they will stand.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} {
+    error "post global placement: clock gate [$inst getName] drives no net"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach load [$gated getITerms] {
+    if {[$load isInputSignal] || [[$load getMTerm] getSigType] eq "CLOCK"} {
+      if {[$load getInst] eq $inst} {
+        continue
+      }
+      lassign [[$load getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "post global placement: clock gate [$inst getName] has no registers"
+  }
+  lassign [$inst getLocation] old_x old_y
+  set new_x [expr {round($sum_x / $count)}]
+  set new_y [expr {round($sum_y / $count)}]
+  $inst setLocation $new_x $new_y
+  puts [format "post global placement: clock gate %s moved %.1f um to the centre of %d registers" [$inst getName] \
+    [expr {hypot($new_x - $old_x, $new_y - $old_y) / double([$block getDbUnitsPerMicron])}] $count]
+}
+
 # Build the scan enable tree
 source [file join [file dirname [info script]] scan enable_tree.tcl]
 
