@@ -350,8 +350,8 @@ source [file join [file dirname [info script]] check_enable_tree.tcl]
 # chain 4.7 ps later than this one: scan_in[1] missed hold by 6.2 ps at FF
 # where the flow read +1.9. Each chain's first scan input, behind the hold
 # buffers that repair put on the port's path, gets one more buffer (about
-# 15 ps at FF); the path has a 400 ps bound in mode func and 3 ns in mode
-# shift.
+# 15 ps at FF for a BUFx4, 10 for a BUFx2); the path has a 400 ps bound in
+# mode func and 3 ns in mode shift.
 foreach port [get_ports scan_in*] {
     set net [get_nets -of_objects $port]
     set first ""
@@ -373,9 +373,22 @@ foreach port [get_ports scan_in*] {
     if {$first eq ""} {
         error "eco: no scan input reached from [get_full_name $port]"
     }
+    # Take the largest buffer that the path's bound in mode func still allows
+    # The repair's hold buffers took the path from scan_in[9] to 353 ps of its
+    # 391 ps, and a BUFx4 (41 ps at SS) put it 3.8 ps over at sign-off.
+    set bound [find_timing_paths -path_delay max -scene slow -from $port -to $first -group_path_count 1]
+    set bound_slack [expr {[llength $bound] ? [get_property [lindex $bound 0] slack] : 1e9}]
+    if {$bound_slack >= 60} {
+        set master BUFx4_ASAP7_75t_R
+    } elseif {$bound_slack >= 35} {
+        set master BUFx2_ASAP7_75t_R
+    } else {
+        puts [format "eco: scan_in %s to %s: bound slack %.1f ps, no buffer" [get_full_name $port] [get_full_name $first] $bound_slack]
+        continue
+    }
     set box [[$block findInst [get_full_name [get_property $first instance]]] getBBox]
     lappend eco_inserts [list [list $first] [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-                            BUFx4_ASAP7_75t_R scan_in "[get_full_name $port] to [get_full_name $first]"]
+                            $master scan_in [format "%s to %s, bound slack %.1f ps" [get_full_name $port] [get_full_name $first] $bound_slack]]
 }
 
 set hold_pins {}
