@@ -248,7 +248,9 @@ because rows 505 to 508, or 507, 508 and rows 0 and 1 of the next page, complete
 pairs. The room is ``DEPTH - 1`` less the completed entries not yet freed, since the
 open pair always keeps its entry, and the pair that the beat at stage A completes is
 counted as well. With five entries the hold rose so often that the sustained intake
-fell to 37.0 GB/s in the workload run, so the ring has six. The checker of the bench
+fell to 37.0 GB/s in the workload run, so the ring has six. Synthesized alone, the
+unit has 5,158 flops and 20,090 cells, against 3,765 flops and 22,768 cells for the
+three accumulators that it replaced, which read each pair ahead of its bytes. The checker of the bench
 fails if a pair completes while the ring is full.
 
 ``hold`` also rises while a trailer entry of the next page waits in the side registers,

@@ -474,6 +474,13 @@ East band      egress reader's last stage, CRC-32C, egress FIFO and port,
                pass-through stage 2
 ============== ===================================================================
 
+The table gives the macros' places. The logic is placed freely around them and is
+not held to its pair's channel: in the release layout the parity unit's ring and
+read order spread over the channels of pairs A and B, drawn towards the funnel's
+row and page registers in pair C. Regions that held the parity unit in channel A
+were tried and gave the channel's clock sinks up to 100 ps more insertion than the
+rest of the die (run place-09), so the flow has none.
+
 The macros block M1 to M4 only, so the traffic from west to east (the funnel bus,
 the 512-bit gather chain and the 544-bit pass-through) runs on M5 to M7 over the
 macros, with repeaters and pipeline registers in the channels. Signals use M2 to
@@ -543,14 +550,14 @@ the east band) by three tiers (the south, middle and north macro rows, parted in
 the middle of the 9 um gaps between the macros). The bands are 26.7 um wide and the
 column pairs 96.9 um (two macro columns and a 30.4 um channel). The south and north
 tiers are 88.5 um tall and the middle one 93.0 um. The scan enable pins per tile, at
-global placement of the release layout (run route-11), are:
+global placement of the release layout (run route-12), are:
 
 ====== ========= ====== ====== ====== =========
 Tier   West band Pair A Pair B Pair C East band
 ====== ========= ====== ====== ====== =========
-North  656       1,778  1,562  3,950  762
-Middle 1,560     1,584  1,763  1,517  1,343
-South  508       1,174  1,110  2,470  1,065
+North  704       1,736  1,715  4,085  685
+Middle 1,589     1,793  1,975  1,729  1,325
+South  385       1,543  1,277  2,555  1,097
 ====== ========= ====== ====== ====== =========
 
 Inside a tile the pins are split by location, halving the longer side, into groups
@@ -560,18 +567,21 @@ each column drives its three tile buffers, a buffer for each side drives the ban
 and the outer column pair on that side, and the root drives both sides and column
 pair B. The root stands at the centre of the die, fed from the port buffer beside
 the ``scan_en`` pin on the south edge. Repair may neither resize nor rebuffer the
-tree.
+tree. Before the tree is built, each slot's clock gate moves to the centre of its
+registers. Global placement puts a gate beside its enable logic, and the clock tree
+builder would move it to its registers later, up to 175 um away from the tree leaf
+that took its scan enable pin.
 
 ========== ========= ======= ============= ================ =====================
 Level      Cell      Count   Fanout (max)  Span of a group  Farthest load (um)
 ========== ========= ======= ============= ================ =====================
-Leaf       BUFx4f    1,199   20            40 um            30.8
-Second     BUFx6f    158     8             70 um            47.4
-Third      BUFx8     35      8             100 um           53.0
-Tile       BUFx12f   15      5             one tile         61.0
-Column     BUFx12f   5       3             one column       94.5
-Side       BUFx12f   2       2             band and pair    33.5
-Root       BUFx16f   1       3             the core width   130.5
+Leaf       BUFx4f    1,261   20            40 um            30.9
+Second     BUFx6f    165     8             70 um            42.1
+Third      BUFx8     33      8             100 um           52.0
+Tile       BUFx12f   15      5             one tile         53.8
+Column     BUFx12f   5       3             one column       94.7
+Side       BUFx12f   2       2             band and pair    36.2
+Root       BUFx16f   1       3             the core width   129.6
 Port       BUFx16f   1       1             pin to root      about 140
 ========== ========= ======= ============= ================ =====================
 
@@ -582,19 +592,19 @@ stops unless every pin is under 260 ps, and after routing and extraction (the EC
 stage) unless every pin is under 280 ps. The margins cover the difference between
 the estimates and sign-off's extraction (sign-off read 359 ps where the flow's
 extraction read 373 ps on route-08). The worst pins of the release layout
-(route-11) in the flow's own reads were:
+(route-12) in the flow's own reads were:
 
 ================ ==================== ===================
 Level            Global routing       Extracted routing
 ================ ==================== ===================
-Leaf inputs      152.5 ps             135.6 ps
-Second level     92.6 ps              84.3 ps
-Third level      93.3 ps              93.1 ps
-Tile buffers     60.5 ps              59.6 ps
-Column buffers   104.8 ps             99.5 ps
-Side buffers     31.8 ps              34.1 ps
-Root loads       111.9 ps             103.1 ps
-Trunk            100.5 ps             84.4 ps
+Leaf inputs      134.5 ps             130.5 ps
+Second level     123.5 ps             111.9 ps
+Third level      91.3 ps              83.6 ps
+Tile buffers     52.2 ps              48.0 ps
+Column buffers   100.7 ps             82.9 ps
+Side buffers     32.5 ps              31.5 ps
+Root loads       78.8 ps              79.6 ps
+Trunk            85.8 ps              76.9 ps
 ================ ==================== ===================
 
 On route-10, whose tree had the same shape, sign-off's electrical check passed
@@ -636,9 +646,12 @@ loop flops              whether the intake takes the next beat, and ``fc_split``
                         10 ps moves to the wider side.
 =============== ======= ==========================================================
 
-The plan also named the parity unit's forwarding flops. The parity unit no longer
-forwards a pending write, and no parity register starts a path that needs time, so
-no parity group is scheduled.
+The plan also named the parity unit's read-modify-write flops, should placed timing
+ask for an offset. It does not: the read path from the parity macros and slots 0 and
+1 into ``cap`` is not among the worst paths of the release layout, and the worst
+``clk_core`` path, the parity write data from ``cap_entry`` through the ring's
+six-way select and the XOR into ``wr_data``, keeps 13.6 ps at SS in the flow's
+report (run route-12). No parity group is scheduled.
 
 An early clock gives setup time back as hold time at the fast corner, so the SRAM
 offset was chosen with the hold-buffer budget (7% of cell area). Hold is repaired
@@ -646,20 +659,20 @@ with a margin of 5 ps after the tree and 10 ps after global routing, and the ECO
 on the routed design puts a delay buffer before each register input within 6 ps
 of a hold miss at FF, with a chain of them where the miss is larger (the
 synchronizer nets, which the flow keeps from repair, are mended only there).
-The release database holds 10,955 hold buffers with 919.3 um2, 5.23% of the
-17,585.7 um2 of standard cells (``make check-cells``).
+The release database holds 6,037 hold buffers with 502.8 um2, 3.00% of the
+16,787.5 um2 of standard cells (``make check-cells``).
 
 The achieved arrivals below are offsets from the mean ``clk_core`` arrival at its
 registers, measured on the extracted routing of the release database (run
-release-1.0, the layout of route-11 rebuilt from a clean checkout) by the
+release-1.1, the layout of route-12 rebuilt from a clean checkout) by the
 project's clock check (``make check-clocks``). Only the slow corner is judged. At
 the fast corner the whole tree is faster, so the offsets shrink with it.
 
 =============== ======= ============================== ==============================
 Group           Offset  Achieved at SS (worst error)   Achieved at FF
 =============== ======= ============================== ==============================
-SRAM clock pins -60 ps  -67.6 to -51.7 ps (8.3 ps)     -46.3 to -26.6 ps
-Loop flops      -10 ps  -16.4 to -7.5 ps (6.4 ps)      -6.9 to -3.0 ps
+SRAM clock pins -60 ps  -68.7 to -50.7 ps (9.3 ps)     -51.1 to -31.1 ps
+Loop flops      -10 ps  -19.9 to -5.1 ps (9.9 ps)      -17.3 to -1.1 ps
 =============== ======= ============================== ==============================
 
 

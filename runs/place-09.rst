@@ -10,9 +10,10 @@ slots 0 and 1, where release 1.0 had it spread over the channels of pairs A and 
 Synthesis
 ---------
 
-Synthesized alone with the flow's script and libraries, the unit has 16,775 cells and
-5,158 flops (2,877 um2 of standard cells before scan), against 22,768 cells and 3,765
-flops for release 1.0's unit. The whole design has 83,911 cells and 54,371 um2
+Synthesized alone with the flow's script and libraries, the unit of ``3ff9d94`` has
+20,090 cells and 5,158 flops (2,932 um2 of standard cells before scan), against 22,768
+cells, 3,765 flops and 3,152 um2 for release 1.0's unit (``38b23a4`` gave 16,775
+cells). The whole design has 83,911 cells and 54,371 um2
 (macros included) against 89,391 and 54,652.
 
 Trials
