@@ -718,11 +718,11 @@ Over a macro column the load is 1.5 times the mean, so a bump there sees up to
 
 Sign-off's workload draws more than this plan. The cells take about 92 mW at full
 rate, and sign-off adds each macro's Liberty power (about 3.9 mW) to the stated 9 or
-5 mW, for 292 mW in all. The measured drop is in the README. The worst cells lie
+5 mW, for 291 mW in all (release 1.1). The measured drop is in the README. The worst cells lie
 where a row is fed from one side only: rows stop 2 um short of a macro, and the
 first M5 strap of the net over the row can lie up to 5.4 um further in. With M8
 and M9 at a 10.8 um pitch, sign-off of route-10 read 3.12% on VDD and 2.96% on VSS,
 both at a ``clk_fab`` tree buffer at such a row end beside the slot 5 macro (about
 8 mV of the 21.8 mV came from the one-sided rail). M8 and M9 now stand at a 5.4 um
 pitch, which cuts the upper layers' share; sign-off's IR check of route-11 read
-1.77% on VDD and 2.18% on VSS.
+1.77% on VDD and 2.18% on VSS, and that of route-12 (release 1.1) 1.87% and 1.99%.

@@ -157,6 +157,10 @@ Weaknesses
 * A W1C write of DONE in the very cycle in which the DONE event arrives cannot be
   aligned from the ports, so it is not tested.
 * An end-of-stream header without ``in_last`` is not tested.
+* The project's equivalence checker gives no answer on the final netlist of release
+  1.1 within its budget (runs/release-1.1.rst); it proved release 1.0's in about
+  20 s. Sign-off's equivalence and RTL checks pass, and the gate-level runs of
+  sign-off's bench pass on the netlists.
 * The parity checker's bounds are derived from the RTL and seen in simulation at six
   slots, not proved. The read that meets an open read-modify-write is seen failing
   only on the planted copy that reads pair 254's address for the trailer pair.
