@@ -52,10 +52,16 @@ differed without any output showing it, with 2,406 registers of the RTL left
 unknown (exit 2); in mode reset with ``unset_registers: unseen`` it showed the
 parity macro's write enable taking a power-up value in the first frame, before the
 reset has passed the synchronizers, which that setting does not allow (exit 1, a
-difference of the setting, not of the designs). The likely cause, not confirmed,
-is the parity ring, whose 3,072 data flops have no reset and keep their power-up
-values until a pair writes them, where release 1.0's accumulators were cleared
-whenever they were freed.
+difference of the setting, not of the designs). A last run with ``golden_x: dont_care`` proved
+the netlist equal in about 70 s, which shows the cause: the parity unit reads its
+ring's pair address and page-2 flag at ``read_ptr``, and a ring of six entries
+indexed with three bits gives the RTL reference an x at indices 6 and 7, which the
+register never takes. The checker takes that x as a free value unless told
+otherwise, and so finds no relation; release 1.0 had met the same fault at its
+``read_index`` and mended it with a decode (commit ``ba3d436``). The project does
+not accept a proof with an x setting, so the item stays open in signoff/pending
+until the RTL reads both fields through a decode and the result is laid out and
+signed off again.
 
 Worst paths of the slack check
 ------------------------------

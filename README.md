@@ -97,7 +97,7 @@ runs/signoff.csv the figures that sign-off recorded.
 | parity unit in channel A | the unit's logic spreads over the channels of column pairs A and B. Regions that held it in channel A, beside its macros, gave the channel's 5,200 parity clock sinks 50 to 100 ps more insertion than the rest of the die (skew up to 126 ps against 60) or lost setup at placement, so the flow has none (runs/place-09.rst) |
 | mutants | the bars pass; the six survivors are listed with their reasons in doc/verification.rst. The one in the parity unit (`slots_read` after a short stripe) cannot be seen from the ports, and the parity unit testbench catches it |
 | hold margin | the worst hold path, +3.3 ps at FF in both modes, is a scan input of the first pass-through stage; the flow repairs hold with 5 to 10 ps of margin, and sign-off's extraction reads a few ps less |
-| equivalence of the final netlist | the project's equivalence checker found no relation between the registers of the final netlist and the RTL within 1800 s (exit 2), with the job of release 1.0 (which it proved in about 20 s) and again with registers left unset chosen after the reset; in the mode that lets registers move it reported runs in which paired registers differed without any output showing it. The likely cause, not confirmed, is the parity ring, whose 3,072 data flops have no reset and keep their power-up values until a pair writes them. Sign-off's equiv and rtl checks pass |
+| equivalence of the final netlist | the project's equivalence checker found no relation between the registers of the final netlist and the RTL within 1800 s (exit 2). The cause is in the RTL: the parity unit reads its ring's pair address and page-2 flag at `read_ptr`, and a ring of six entries indexed with three bits gives the reference an x at indices 6 and 7, which the register never takes. With that x taken as any value (`golden_x: dont_care`, which the project does not accept as a proof) the checker proves the netlist equal in about 70 s. The fix, reading both through a decode as the write data already does, is an RTL change that needs a new layout and sign-off; it is not in release 1.1. Listed in signoff/pending, so `make test` passes with it open. Sign-off's equiv and rtl checks pass |
 | setup margin of bounded paths | the scan input of chain 9 keeps +7.3 ps of its 400 ps bound in mode func behind the hold buffers of mode shift |
 
 ## Using the repository
