@@ -220,5 +220,18 @@ Equivalence (own)                   proved, about 20 s         no answer in 1800
 Release run
 -----------
 
-The release run on the same checkout was under way when this record was first written.
+``signoff run signoff/pfe.toml --release -j 4 --out build/signoff-release`` on the
+same checkout and files, after the run above had written runs/signoff.csv, took 119
+minutes (it shared the machine with the equivalence runs above) and ended::
+
+    PASS  mutants      2 of 2 items passed, 6853 s
+    PASS  drc          3 of 3 items passed, 7120 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure lay within the record's bounds. The project's own equivalence item is
+not one of sign-off's and stays open in signoff/pending.
 

@@ -35,3 +35,4 @@ release-1.0-release,decoded parity read index (ba3d436),signoff run --release on
 place-09,parity pair ring (3ff9d94),placed: regions for the parity unit in channel A tried and dropped (clock tree skew up to 126 ps),,27.2,135.8,29.3,,,,,58431,63,place-09.rst
 route-12,parity pair ring (3ff9d94),routed with clock gates placed before the enable tree and ECO scan input buffers sized to the func bound,106606,13.6,120.4,14.4,0,6.6,,0,,,route-12.rst
 release-1.1,parity pair ring (3ff9d94),make signoff from a clean checkout of 75f7e86: SIGNOFF PASS; own parts pass except equivalence (no answer in 1800 s),106606,24.9,124.0,14.1,0,3.3,,0,,,release-1.1.rst
+release-1.1-release,parity pair ring (3ff9d94),signoff run --release on the release-1.1 files: SIGNOFF PASS with the record compared,106606,24.9,124.0,14.1,0,3.3,,0,,,release-1.1.rst

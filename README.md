@@ -27,7 +27,7 @@ applicable, each with its reason), and the measurements, the scan shift simulati
 through all 16 chains and the hand-off views passed. Its equivalence part failed: the
 project's equivalence checker found no answer for the final netlist within its 1800 s
 budget (exit 2), so `make signoff` as a whole failed (runs/release-1.1.rst, and Open
-items below). Sign-off's own equivalence and RTL checks passed. The release run (`signoff run signoff/pfe.toml --release`) on the same files was under way at this commit.
+items below). Sign-off's own equivalence and RTL checks passed. The release run (`signoff run signoff/pfe.toml --release`) on the same files also gave SIGNOFF PASS (29 passed, the record among them; frozen, antenna, rebuilt, levels and faults not applicable).
 
 Release 1.1 meets the parity read-modify-write turn of at most 4 cycles, which release
 1.0 missed (6 to 7 cycles): the parity unit now reads a row pair only once its bytes
