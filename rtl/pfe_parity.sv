@@ -99,6 +99,8 @@ module pfe_parity #(
   logic [INDEX-1:0] fill_ptr;
   logic [INDEX-1:0] lo_entry;
   logic [INDEX-1:0] read_ptr;
+  logic [7:0]       read_pair;
+  logic             read_slot;
   logic [COUNT-1:0] q_held;
   logic [COUNT-1:0] q_ready;
   logic [COUNT-1:0] held_next;
@@ -321,8 +323,19 @@ module pfe_parity #(
   // cycle; its entry may not hold its address yet, so the address comes from the stage.
   assign head_waiting = (q_ready != '0);
   assign head_valid = trailer_next | head_waiting | q_push;
-  assign head_slot = trailer_next ? trailer_slot : (head_waiting ? entry_slot[read_ptr] : in_hi_slot);
-  assign head_pair = trailer_next ? TRAILER_PAIR : (head_waiting ? entry_pair[read_ptr] : in_hi_pair);
+  // The head entry is read through a decode, so an index past the ring matches nothing.
+  always_comb begin
+    read_pair = 8'd0;
+    read_slot = 1'b0;
+    for (int e = 0; e < DEPTH; e++)
+      if (read_ptr == INDEX'(e)) begin
+        read_pair = entry_pair[e];
+        read_slot = entry_slot[e];
+      end
+  end
+
+  assign head_slot = trailer_next ? trailer_slot : (head_waiting ? read_slot : in_hi_slot);
+  assign head_pair = trailer_next ? TRAILER_PAIR : (head_waiting ? read_pair : in_hi_pair);
   assign head_kind = trailer_next ? KIND_TRAILER : ((head_pair == LAST_PAIR) ? KIND_LAST : KIND_PAIR);
 
   // Issue reads
