@@ -42,7 +42,7 @@ FLOORPLAN_SCRIPTS := flow/config.mk flow/columns.tcl flow/pins.tcl flow/macros.t
 PLACE_SCRIPTS := flow/place.mk flow/post_global_place.tcl flow/scan/enable_tree.tcl flow/synchronizers.tcl flow/report_place.tcl $(wildcard flow/scan/stitch.tcl)
 CTS_SCRIPTS := flow/cts.mk flow/skew_schedule.tcl flow/clock_arrival.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_mode.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/check_enable_tree.tcl flow/shift_mode.tcl
-ECO_SCRIPTS := flow/eco_schedule.tcl flow/check_enable_tree.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_FUNC)
+ECO_SCRIPTS := flow/eco_schedule.tcl flow/check_enable_tree.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_FUNC) $(SDC_SHIFT)
 FINAL_SCRIPTS := flow/final.mk flow/pre_final_report.tcl
 REPORT_SCRIPTS := flow/report_timing.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_SHIFT)
 
@@ -178,7 +178,7 @@ $(BUILD)/eco.inputs: FORCE | $(BUILD)/route.done
 
 $(BUILD)/eco.done: $(BUILD)/eco.inputs
 	@echo "eco: starting from the routed design"
-	DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef SDC=$(SDC_FUNC) OUTPUT=$(BUILD)/eco.odb \
+	DATABASE=$(BUILD)/route.odb SPEF=$(BUILD)/route.spef SDC=$(SDC_FUNC) SHIFT_SDC=$(SDC_SHIFT) OUTPUT=$(BUILD)/eco.odb \
 	  ECO_DRC=$(BUILD)/eco_drc.rpt ECO_SPEF=$(BUILD)/eco.spef SLOW_LIBS="$(SYNTH_LIBS)" FAST_LIBS="$(FAST_LIBS)" \
 	  $(pnr_script) flow/eco_schedule.tcl 2>&1 | tee $(BUILD)/eco.log; test $${PIPESTATUS[0]} -eq 0
 	cp $(BUILD)/eco.odb $(FLOW_RESULTS)/5_route.odb

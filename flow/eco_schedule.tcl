@@ -15,11 +15,19 @@ foreach corner {slow fast} {
 read_db $::env(DATABASE)
 source $platform/setRC.tcl
 set ::clock_tree_built 1
+set_mode func
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(SPEF)
-}
+
+# Mode shift at the fast corner, for the hold of paths that lose hold buffers
+# Its scene is timed with the same parasitics: each SPEF is read for every
+# scene.
+set_mode shift
+define_scene shift_fast -mode shift -liberty $::env(FAST_LIBS)
+read_sdc $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+set_mode func
+read_spef $::env(SPEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -331,9 +339,7 @@ if {[llength $resized]} {
 # extraction read hold about 4 ps worse than this one on route-08.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(ECO_SPEF)
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_spef $::env(ECO_SPEF)
 
 # Pins that get a buffer ahead of them, each with a location and a cell
 set eco_inserts {}
@@ -430,6 +436,117 @@ foreach entry $hold_pins {
     }
 }
 
+# Take hold buffers out of paths that miss setup
+# The repair pads port input paths for hold in mode shift, where the inputs
+# count from an ideal clock, and routing may stretch the rest of such a path:
+# in one run twelve pass-through inputs missed setup at SS by up to 12.6 ps
+# behind three to nine hold buffers while their hold at FF kept 36 to 84 ps
+# in both modes. On each register input whose setup at SS keeps under 10 ps,
+# the hold buffers of the setup path come out one by one, nearest the
+# register first, until their delays at SS make up the 10 ps, as long as the
+# hold at FF in either mode keeps 15 ps after their delays at FF. A buffer or
+# net that the flow keeps stays.
+proc stage_delays {path} {
+    set delays {}
+    set last_time ""
+    set last_inst ""
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set time [get_property $point arrival]
+        if {[get_property $pin is_port]} {
+            set inst ""
+        } else {
+            set inst [get_full_name [get_property $pin instance]]
+        }
+        if {$inst ne "" && $inst eq $last_inst && [get_property $pin direction] eq "output"} {
+            dict set delays $inst [expr {$time - $last_time}]
+        }
+        set last_time $time
+        set last_inst $inst
+    }
+    return $delays
+}
+set removed {}
+set removed_nets {}
+set chosen {}
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -slack_max 10] {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+        continue
+    }
+    set name [get_full_name $pin]
+    set setup [get_property $path slack]
+    set hold 1e9
+    foreach scene {fast shift_fast} {
+        set found [find_timing_paths -path_delay min -scene $scene -to $pin -group_path_count 1]
+        if {[llength $found]} {
+            set hold [expr {min($hold, [get_property [lindex $found 0] slack])}]
+        }
+    }
+    set slow_delays [stage_delays $path]
+    set fast_paths [find_timing_paths -path_delay min -scene fast -to $pin -group_path_count 1]
+    if {![llength $fast_paths]} {
+        continue
+    }
+    set fast_delays [stage_delays [lindex $fast_paths 0]]
+    set gain 0.0
+    set loss 0.0
+    set taken {}
+    foreach inst_name [lreverse [dict keys $slow_delays]] {
+        if {$setup + $gain >= 10.0} {
+            break
+        }
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL" || ![string match hold* $inst_name] || ![string match BUF* [[$inst getMaster] getName]]
+            || [$inst isDoNotTouch] || ![dict exists $fast_delays $inst_name] || [dict exists $chosen $inst_name]} {
+            continue
+        }
+        # One load on the buffer's output, so that no other path loses it
+        set in_net [[$inst findITerm A] getNet]
+        set out_net [[$inst findITerm Y] getNet]
+        if {[$in_net isDoNotTouch] || [$out_net isDoNotTouch] || [llength [$out_net getBTerms]]
+            || [llength [$out_net getITerms]] != 2} {
+            continue
+        }
+        set load_kept 0
+        foreach iterm [$out_net getITerms] {
+            if {[$iterm getInst] ne $inst && [[$iterm getInst] isDoNotTouch]} {
+                set load_kept 1
+            }
+        }
+        if {$load_kept} {
+            continue
+        }
+        if {$hold - $loss - [dict get $fast_delays $inst_name] < 15.0} {
+            break
+        }
+        set gain [expr {$gain + [dict get $slow_delays $inst_name]}]
+        set loss [expr {$loss + [dict get $fast_delays $inst_name]}]
+        lappend taken $inst_name
+        dict set chosen $inst_name 1
+    }
+    puts [format "eco: setup %-50s %+5.1f ps, hold at FF %+.1f ps, %d hold buffers out (%+.1f ps at SS, %+.1f ps at FF)" \
+              $name $setup $hold [llength $taken] $gain [expr {-$loss}]]
+}
+
+# Join each chosen buffer's load to its input net, after every path is read
+foreach inst_name [dict keys $chosen] {
+    set inst [$block findInst $inst_name]
+    set in_net [[$inst findITerm A] getNet]
+    set out_net [[$inst findITerm Y] getNet]
+    foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            $iterm disconnect
+            $iterm connect $in_net
+        }
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $out_net
+    lappend removed $inst_name
+    dict set removed_nets [$in_net getName] $in_net
+}
+puts "eco: [llength $removed] hold buffers taken out"
+
 # Insert the buffers
 # A kept net and its driver are freed while a buffer goes in, and the buffer
 # and its new net are kept after.
@@ -473,7 +590,7 @@ foreach entry $eco_inserts {
     puts "eco: $kind [$inst getName] $cell: $what"
     incr index
 }
-if {[llength $hold_buffers]} {
+if {[llength $hold_buffers] || [llength $removed]} {
     global_route -start_incremental -allow_congestion
     set locked {}
     foreach inst [$block getInsts] {
@@ -486,7 +603,7 @@ if {[llength $hold_buffers]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set touched {}
+    set touched $removed_nets
     foreach inst $hold_buffers {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]

@@ -57,10 +57,17 @@ proc pick_tap {taps target stage x y dbu earliest latest} {
         set distance [expr {double($dx + $dy) / $dbu}]
         set cost [expr {abs($time + $stage + 0.25 * $distance - $target) + 0.1 * $distance}]
         if {![llength $best] || $cost < [lindex $best 0]} {
-            set best [list $cost $distance $net $time]
+            set best [list $cost $distance $net $time $box]
         }
     }
     return $best
+}
+
+# Point of a tap net's box nearest to the pins, in micrometres
+proc tap_point {box x y dbu} {
+    set near_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
+    set near_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+    return [list [expr {double($near_x) / $dbu}] [expr {double($near_y) / $dbu}]]
 }
 
 # Name of an instance that insert_buffer returned
@@ -99,7 +106,12 @@ proc size_buffer {inst pins target sizes corner} {
     return [dict get $tried $best]
 }
 
-# Hang clock pins on a tree net through one new buffer beside them
+# Hang clock pins on a tree net through one new buffer beside that net
+# The buffer stands at the point of the net's box nearest to the pins, so that
+# the wire to the pins hangs on the buffer's output: beside the pins, it hung on
+# the tree net, and in one run eight SRAM buffers up to 92 um from their tap
+# nets made the branches below those nets 30 to 40 ps late (skew 61.5 ps,
+# runs/route-13.rst).
 # While the error exceeds 6 ps, the buffer's input moves to a net that is
 # earlier or later than the last one, as the error asks.
 proc hang_pins {name iterms taps target stage location sizes corner} {
@@ -113,23 +125,25 @@ proc hang_pins {name iterms taps target stage location sizes corner} {
         if {![llength $tap]} {
             break
         }
-        lassign $tap cost distance net time
+        lassign $tap cost distance net time box
+        set near [tap_point $box [expr {$x * $dbu}] [expr {$y * $dbu}] $dbu]
         if {!$attempt} {
             foreach iterm $iterms {
                 $iterm connect $net
             }
             set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
             set buffer [insert_buffer -buffer_cell [lindex $sizes 5] -load_pins $pins \
-                            -buffer_name $name -net_name $name -location $location]
+                            -buffer_name $name -net_name $name -location $near]
             set inst [[ord::get_db_block] findInst [buffer_name $buffer]]
         } else {
             $inst setDoNotTouch 0
             [$inst findITerm A] disconnect
             [$inst findITerm A] connect $net
+            $inst setLocation {*}[lmap value $near {expr {round($value * $dbu)}}]
         }
         set error [size_buffer $inst $pins $target $sizes $corner]
         if {![llength $best] || abs($error) < abs([lindex $best 0])} {
-            set best [list $error $net $distance $time [[$inst getMaster] getName]]
+            set best [list $error $net $distance $time [[$inst getMaster] getName] $near]
         }
         if {abs($error) <= 6} {
             break
@@ -142,11 +156,12 @@ proc hang_pins {name iterms taps target stage location sizes corner} {
     }
 
     # Go back to the best net and size
-    lassign $best error net distance time size
+    lassign $best error net distance time size near
     if {[[$inst findITerm A] getNet] ne $net || [[$inst getMaster] getName] ne $size} {
         $inst setDoNotTouch 0
         [$inst findITerm A] disconnect
         [$inst findITerm A] connect $net
+        $inst setLocation {*}[lmap value $near {expr {round($value * $dbu)}}]
         $inst swapMaster [[ord::get_db] findMaster $size]
         $inst setDoNotTouch 1
         estimate_parasitics -placement
@@ -257,6 +272,18 @@ puts "post cts: before repair"
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# Keep the clock muxes as pre_cts.tcl sized them
+# Each mux's select inputs are data pins, so repair treats the mux as logic:
+# in one run it resized u_mux_core.u_mux from AO22x2 SLVT to AO22x1 RVT, which
+# made the mux 34 ps slower and every clk_core register that much later.
+foreach domain {core csr fab} {
+    set mux [$block findInst u_mux_$domain.u_mux]
+    if {[[$mux getMaster] getName] ne "AO22x2_ASAP7_75t_SL"} {
+        error "post cts: u_mux_$domain.u_mux is [[$mux getMaster] getName], not AO22x2_ASAP7_75t_SL"
+    }
+    $mux setDoNotTouch 1
+}
 
 # Repair setup and hold at both corners
 # The stage's own hold margin replaces the placement's, which padded against
