@@ -157,13 +157,6 @@ Weaknesses
 * A W1C write of DONE in the very cycle in which the DONE event arrives cannot be
   aligned from the ports, so it is not tested.
 * An end-of-stream header without ``in_last`` is not tested.
-* The project's equivalence checker gives no answer on the final netlist of release
-  1.1 within its budget (runs/release-1.1.rst): the parity unit reads its ring's
-  address and page-2 flag at ``read_ptr``, which gives the RTL an x at the indices
-  6 and 7 that the register never takes. Taken as any value, that x lets the
-  checker prove the netlist equal in about 70 s, a proof that the project does not
-  accept. Sign-off's equivalence and RTL checks pass, and the gate-level runs of
-  sign-off's bench pass on the netlists.
 * The parity checker's bounds are derived from the RTL and seen in simulation at six
   slots, not proved. The read that meets an open read-modify-write is seen failing
   only on the planted copy that reads pair 254's address for the trailer pair.

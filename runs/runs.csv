@@ -36,3 +36,8 @@ place-09,parity pair ring (3ff9d94),placed: regions for the parity unit in chann
 route-12,parity pair ring (3ff9d94),routed with clock gates placed before the enable tree and ECO scan input buffers sized to the func bound,106606,13.6,120.4,14.4,0,6.6,,0,,,route-12.rst
 release-1.1,parity pair ring (3ff9d94),make signoff from a clean checkout of 75f7e86: SIGNOFF PASS; own parts pass except equivalence (no answer in 1800 s),106606,24.9,124.0,14.1,0,3.3,,0,,,release-1.1.rst
 release-1.1-release,parity pair ring (3ff9d94),signoff run --release on the release-1.1 files: SIGNOFF PASS with the record compared,106606,24.9,124.0,14.1,0,3.3,,0,,,release-1.1.rst
+route-13,decoded parity head read (db0438b),routed with the flow of release 1.1: clk_core insertion 428.6 ps and skew 94.0 ps,113674,26.7,60.6,16.3,0,7.2,,,,,route-13.rst
+cts-06,decoded parity head read (db0438b),tree builder alone on the placed databases of route-13 and release 1.1 with two buffer lists,,,,,,,,,,,route-13.rst
+route-14,decoded parity head read (db0438b),routed with a tree of BUFx8 and BUFx12f and the clock muxes kept: skew 69.2 ps,111520,-4.7,107.7,-2.9,,7.4,,,,,route-13.rst
+route-15,decoded parity head read (db0438b),routed with the schedule buffers at their tap nets: skew 39.5 ps; clk_fab inputs behind surplus hold buffers,110393,28.7,102.7,-12.7,-40.5,8.2,,,,,route-13.rst
+cts-07,decoded parity head read (db0438b),clock tree with the parity unit held in channel A (three trials): skew 83.5 to 126.7 ps,,-35.4,,-21.3,,,,,,,route-13.rst
