@@ -272,6 +272,42 @@ dict for {group error} $farthest {
 }
 puts "eco: [llength $resized] buffers added or resized"
 
+# Drive the clock muxes' select inputs with a strong buffer
+# After the tree the clock muxes stand near the die's centre, while the
+# buffers that repair put on their select inputs stayed by the test_mode pin.
+# Both modes hold test_mode constant, so neither repair nor the flow's timing
+# sees the edge on these nets, but sign-off reads it: 372 ps at
+# u_mux_fab.u_mux/A2 through 150 um of wire from a BUFx2, over its limit of
+# 320 ps. A buffer that drives a select input from more than 40 um away, and
+# that the flow does not keep, becomes a BUFx12f of its threshold.
+foreach domain {core csr fab} {
+    set mux [$block findInst u_mux_$domain.u_mux]
+    lassign [$mux getLocation] mux_x mux_y
+    foreach pin_name {A2 B2} {
+        set net [[$mux findITerm $pin_name] getNet]
+        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+        if {$driver eq "NULL"} {
+            puts "eco: select u_mux_$domain.u_mux/$pin_name has no driving cell, left"
+            continue
+        }
+        set inst [$driver getInst]
+        lassign [$inst getLocation] x y
+        set distance [expr {double(abs($x - $mux_x) + abs($y - $mux_y)) / $dbu}]
+        set master [[$inst getMaster] getName]
+        if {$distance <= 40 || [lsearch -exact $resized $inst] >= 0} {
+            continue
+        }
+        if {[$inst isDoNotTouch] || ![regexp {^BUFx[0-9]+f?_ASAP7_75t_(L|R|SL)$} $master -> vt]} {
+            puts [format "eco: select u_mux_%s.u_mux/%s driven by %s (%s) %.1f um away, left" $domain $pin_name [$inst getName] $master $distance]
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt]
+        lappend resized $inst
+        puts [format "eco: select u_mux_%s.u_mux/%s driven by %s %.1f um away, %s to BUFx12f_ASAP7_75t_%s" \
+                  $domain $pin_name [$inst getName] $distance $master $vt]
+    }
+}
+
 # Legalize and route the changed buffers again
 # Only the changed buffers may move in the legalization.
 if {[llength $resized]} {
@@ -441,9 +477,11 @@ foreach entry $hold_pins {
 # count from an ideal clock, and routing may stretch the rest of such a path:
 # in one run twelve pass-through inputs missed setup at SS by up to 12.6 ps
 # behind three to nine hold buffers while their hold at FF kept 36 to 84 ps
-# in both modes. On each register input whose setup at SS keeps under 10 ps,
+# in both modes. Sign-off read these inputs about 11 ps worse than the flow's
+# extraction: one that kept over 10 ps here missed by 0.6 ps there. On each
+# register input whose setup at SS keeps under 25 ps,
 # the hold buffers of the setup path come out one by one, nearest the
-# register first, until their delays at SS make up the 10 ps, as long as the
+# register first, until their delays at SS make up the 25 ps, as long as the
 # hold at FF in either mode keeps 15 ps after their delays at FF. A buffer or
 # net that the flow keeps stays.
 proc stage_delays {path} {
@@ -469,7 +507,7 @@ proc stage_delays {path} {
 set removed {}
 set removed_nets {}
 set chosen {}
-foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -slack_max 10] {
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 1000 -endpoint_path_count 1 -slack_max 25] {
     set pin [get_property $path endpoint]
     if {[get_property $pin is_port]} {
         continue
@@ -493,7 +531,7 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 20
     set loss 0.0
     set taken {}
     foreach inst_name [lreverse [dict keys $slow_delays]] {
-        if {$setup + $gain >= 10.0} {
+        if {$setup + $gain >= 25.0} {
             break
         }
         set inst [$block findInst $inst_name]
@@ -543,7 +581,7 @@ foreach inst_name [dict keys $chosen] {
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $out_net
     lappend removed $inst_name
-    dict set removed_nets [$in_net getName] $in_net
+    dict set removed_nets [$in_net getName] 1
 }
 puts "eco: [llength $removed] hold buffers taken out"
 
@@ -603,7 +641,14 @@ if {[llength $hold_buffers] || [llength $removed]} {
     foreach inst $locked {
         $inst setPlacementStatus PLACED
     }
-    set touched $removed_nets
+    # A net of a buffer taken out may itself have gone with the next one out.
+    set touched {}
+    foreach name [dict keys $removed_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL"} {
+            dict set touched $name $net
+        }
+    }
     foreach inst $hold_buffers {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
