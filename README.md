@@ -20,19 +20,29 @@ view is [doc/layout.png](doc/layout.png) (`make picture`).
 
 ## Status
 
-**Signed off.** Release 1.1 is the layout of run route-12, built from a clean checkout
-of commit `75f7e86` (RTL of `3ff9d94`) with `build/` empty. `make signoff` on it gave
-SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record not
-applicable, each with its reason), and the measurements, the scan shift simulation
-through all 16 chains and the hand-off views passed. Its equivalence part failed: the
-project's equivalence checker found no answer for the final netlist within its 1800 s
-budget (exit 2), so `make signoff` as a whole failed (runs/release-1.1.rst, and Open
-items below). Sign-off's own equivalence and RTL checks passed. The release run (`signoff run signoff/pfe.toml --release`) on the same files also gave SIGNOFF PASS (29 passed, the record among them; frozen, antenna, rebuilt, levels and faults not applicable).
+**Signed off.** Release 1.2 is the layout of the decoded parity read, built from a
+clean checkout of commit `c9f73bc` (RTL of `db0438b`) with `build/` empty. `make
+signoff` on it passed as a whole: sign-off gave SIGNOFF PASS (28 checks passed;
+frozen, antenna, rebuilt, levels, faults and record not applicable, each with its
+reason), and the measurements, the scan shift simulation through all 16 chains, the
+equivalence check (the final netlist proved equal to the RTL in 30 s, with no x
+setting) and the hand-off views passed (runs/release-1.2.rst). The release run (`signoff run signoff/pfe.toml --release`) on the
+same files was started after it and had not finished when this was written.
 
-Release 1.1 meets the parity read-modify-write turn of at most 4 cycles, which release
-1.0 missed (6 to 7 cycles): the parity unit now reads a row pair only once its bytes
-are in, and every pair takes 3 cycles from its read to its write at the macro pins in
-every bench run and every case of the parity unit testbench (specification, Parity).
+Release 1.2 keeps release 1.1's parity read-modify-write turn of 3 cycles in every
+bench run and every case of the parity unit testbench (limit 4, specification,
+Parity), and closes release 1.1's open equivalence item: the parity unit now reads
+its ring's head entry through a decode, so the RTL holds no x for the checker to
+fill in. The layout needed three flow changes, each found by reading the first
+layout's trees and paths (runs/route-13.rst): a clock tree of BUFx8 and BUFx12f
+only, the clock muxes kept from repair, and the SRAM schedule buffers placed beside
+their tap nets; and the ECO stage now takes surplus hold buffers out of paths that
+are short of setup, and drives the clock muxes' select inputs with strong buffers.
+
+Release 1.1 is commit `75f7e86` (layout of run route-12, runs/release-1.1.rst); its
+equivalence part failed. To rebuild a release, check its commit out into an empty
+folder with `build/` empty and run `make signoff`; its record is the runs/signoff.csv
+of that commit.
 
 Release 1.0 is commit `f3e1e60` (layout of run route-11, runs/release-1.0.rst). To
 rebuild it, check that commit out into an empty folder with `build/` empty and run
@@ -40,7 +50,7 @@ rebuild it, check that commit out into an empty folder with `build/` empty and r
 
 **RTL freeze:** the RTL was frozen at commit `1a9c004`. The outline at 62% starting
 utilization is a core of 344.034 by 270.000 um inside a die of 348.354 by 274.320 um
-(aspect 1.274); the netlist started global placement at 61.69%. Two changes followed:
+(aspect 1.274); the netlist started global placement at 61.69%. Three changes followed:
 
 * Commit `ba3d436` (release 1.0): the parity unit reads its three accumulators through
   a decode of `read_index`, so that index 3, which the register never takes, matches
@@ -56,49 +66,55 @@ utilization is a core of 344.034 by 270.000 um inside a die of 348.354 by 274.32
   in the cycle its pair completes, from the review of the new pipeline (doc/design_review.rst,
   P5). The outline is unchanged, and the new netlist starts global placement at 61.51%,
   inside the band of 61% to 63% that the project's outline check allows.
+* Commit `db0438b` (release 1.2): the parity unit reads its ring's head entry (pair
+  address and page-2 flag) through a decode of `read_ptr`, as it already read the
+  entry's bytes, so that indices 6 and 7, which a ring of six entries never takes,
+  match nothing instead of giving x. The reason was the equivalence check of release
+  1.1's final netlist, which found no answer in its 1800 s budget because of that x
+  (runs/release-1.1.rst). The parity checks pass unchanged (largest turn 3 cycles),
+  and the netlist starts global placement at 61.47%.
 
 ## Targets and results
 
-Figures come from run release-1.1 (commit `75f7e86`): sign-off's whole run and the
+Figures come from run release-1.2 (commit `c9f73bc`): sign-off's whole run and the
 project's own checks on the same final database. runs/ holds each run's record, and
 runs/signoff.csv the figures that sign-off recorded.
 
 | Target | Limit | Measured |
 |---|---|---|
-| clk_core 1.40 GHz, setup at SS | slack >= 0 | +24.9 ps (sign-off, mode func) |
-| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +14.1 ps, +124.0 ps (sign-off) |
-| Bounded paths (asynchronous and scan inputs), setup at SS | slack >= 0 | +7.3 ps (scan_in[9] to its first flop, 400 ps bound) |
-| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +3.3 / +3.3 ps (sign-off) |
+| clk_core 1.40 GHz, setup at SS | slack >= 0 | +22.4 ps (sign-off, mode func) |
+| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +15.7 ps, +106.8 ps (sign-off) |
+| Bounded paths (asynchronous and scan inputs), setup at SS | slack >= 0 | +34.7 ps (scan_in[0] to its first flop, 400 ps bound) |
+| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +7.8 / +7.8 ps (sign-off) |
 | Parity read-modify-write turn | <= 4 cycles | 3 cycles in every run (`make parity-check`) |
-| Insertion delay, clk_core / clk_fab | <= 380 ps | 327.6 / 282.3 ps |
-| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 46.6 / 30.8 / 3.9 ps |
-| SRAM clock pins at -60 ps | within 15 ps at SS | -68.7 to -50.7 ps (worst error 9.3 ps) |
-| Fill-pointer loop flops at -10 ps | within 15 ps at SS | -19.9 to -5.1 ps (worst error 9.9 ps) |
-| Hold buffers | < 7% of cell area | 3.00% (6,037 buffers, 502.8 of 16,787.5 um2) |
-| SLVT cells | <= 32% | 9.43% (10,049 of 106,606) |
-| Starting utilization | 62% | 61.51% (61.69% at the freeze) |
+| Insertion delay, clk_core / clk_fab | <= 380 ps | 320.6 / 301.5 ps |
+| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 39.5 / 23.2 / 16.8 ps |
+| SRAM clock pins at -60 ps | within 15 ps at SS | -68.9 to -54.3 ps (worst error 8.9 ps) |
+| Fill-pointer loop flops at -10 ps | within 15 ps at SS | -9.5 to -6.3 ps (worst error 3.7 ps) |
+| Hold buffers | < 7% of cell area | 4.84% (10,282 buffers, 825.4 of 17,063.4 um2) |
+| SLVT cells | <= 32% | 8.87% (9,759 of 110,075) |
+| Starting utilization | 62% | 61.47% (61.69% at the freeze) |
 | Aspect ratio, die area | 1:1 to 1.3:1, 95,560 to 95,561 um2 | 1.274, 95,560.5 um2 |
 | Signal layers | M1 to M7, M8/M9 power only | as required (sign-off routing) |
-| Static IR drop | <= 3% per rail | VDD 1.87%, VSS 1.99% (estimate: typical-only SRAM models) |
-| Slew, capacitance | <= 320 ps, Liberty limits | worst slew 264 ps, cap 13.2 of 23.0 fF |
+| Static IR drop | <= 3% per rail | VDD 1.86%, VSS 2.05% (estimate: typical-only SRAM models) |
+| Slew, capacitance | <= 320 ps, Liberty limits | worst slew 268 ps, cap 14.2 of 23.0 fF |
 | Sustained intake | >= 0.999 x 51.2 x 6/8 GB/s | 38.39 GB/s (0.9997), bench workload |
 | Router violations | 0 | 0 |
 | DRC, LVS | no class beyond stock / clean | pass (DRC on 196 of 980 windows), pass |
-| Equivalence | proved | sign-off equiv and rtl pass; the project's equivalence checker gives no answer on the final netlist in 1800 s (not met, see Open items) |
+| Equivalence | proved | proved: the final netlist equal to the RTL with no x setting (30 s); sign-off equiv and rtl pass |
 | Scan | 16 chains, full scan | 16 chains; shift simulation of the final netlist passes |
 | Unknown control outputs after reset | none | none (four-state simulation) |
 | Mutants, coverage | sign-off bars | 27 of 30 and 17 of 20 caught; lines 99.9%, branches 98.6% |
-| Power | reported | 291.0 mW at TT on the workload (estimate) |
+| Power | reported | 292.7 mW at TT on the workload (estimate) |
 
 ## Open items
 
 | Item | Figure and cause |
 |---|---|
-| parity unit in channel A | the unit's logic spreads over the channels of column pairs A and B. Regions that held it in channel A, beside its macros, gave the channel's 5,200 parity clock sinks 50 to 100 ps more insertion than the rest of the die (skew up to 126 ps against 60) or lost setup at placement, so the flow has none (runs/place-09.rst) |
+| parity unit in channel A | the unit's logic spreads over the channels of column pairs A and B (doc/floorplan.png). Every region that held it in channel A, beside its macros, missed the clock targets (skew 83.5 to 126.7 ps against 60) or lost setup (runs/place-09.rst, runs/route-13.rst). The cause was found on this RTL: the channel fills with the unit's 16,046 cells, so the leaf buffers of the clock tree, which join no region, are legalized outside it a median 47.6 um from their registers (1.4 um without the region). Moving those buffers into the region left the rows packed and setup lost. The flow keeps no region |
 | mutants | the bars pass; the six survivors are listed with their reasons in doc/verification.rst. The one in the parity unit (`slots_read` after a short stripe) cannot be seen from the ports, and the parity unit testbench catches it |
-| hold margin | the worst hold path, +3.3 ps at FF in both modes, is a scan input of the first pass-through stage; the flow repairs hold with 5 to 10 ps of margin, and sign-off's extraction reads a few ps less |
-| equivalence of the final netlist | the project's equivalence checker found no relation between the registers of the final netlist and the RTL within 1800 s (exit 2). The cause is in the RTL: the parity unit reads its ring's pair address and page-2 flag at `read_ptr`, and a ring of six entries indexed with three bits gives the reference an x at indices 6 and 7, which the register never takes. With that x taken as any value (`golden_x: dont_care`, which the project does not accept as a proof) the checker proves the netlist equal in about 70 s. The fix, reading both through a decode as the write data already does, is an RTL change that needs a new layout and sign-off; it is not in release 1.1. Listed in signoff/pending, so `make test` passes with it open. Sign-off's equiv and rtl checks pass |
-| setup margin of bounded paths | the scan input of chain 9 keeps +7.3 ps of its 400 ps bound in mode func behind the hold buffers of mode shift |
+| hold margin | the worst hold path, +7.8 ps at FF in both modes, is a scan shift path inside slot 4; the flow repairs hold with 5 to 10 ps of margin, and sign-off's extraction reads a few ps less |
+| sensitivity of the clock tree | the tree builder's leaf sizing stands close to a step: on one placement it built 871 leaves and 70 ps more latency than on another, and the flow's list of cells not to use moved it (runs/route-13.rst). The BUFx8/BUFx12f list met the targets on both placements tried, but a new netlist can land elsewhere |
 
 ## Using the repository
 
