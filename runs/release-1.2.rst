@@ -224,5 +224,12 @@ Parity turn                         3 cycles                   3 cycles
 Release run
 -----------
 
-``signoff run signoff/pfe.toml --release -j 6`` was started on the same files once
-the record had been written; it had not finished when this record was written.
+``signoff run signoff/pfe.toml --release -j 6`` ran on the same files once the
+record had been written, and took 78 minutes::
+
+    PASS  drc          3 of 3 items passed, 4580 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compared the run's figures with runs/signoff.csv as the first run
+wrote it.

@@ -43,3 +43,4 @@ route-15,decoded parity head read (db0438b),routed with the schedule buffers at 
 cts-07,decoded parity head read (db0438b),clock tree with the parity unit held in channel A (three trials): skew 83.5 to 126.7 ps,,-35.4,,-21.3,,,,,,,route-13.rst
 release-1.2-a,decoded parity head read (db0438b),make signoff from a clean checkout of 2754d1b: electrical (mux select slew 372 ps) and slack (-0.6 ps) failed; sign-off stopped by the memory limit after 21 checks,110296,,,,,,,,,,release-1.2.rst
 release-1.2,decoded parity head read (db0438b),make signoff from a clean checkout of c9f73bc: SIGNOFF PASS; every own part passes (equivalence proved in 30 s),110075,22.4,106.8,15.7,0,7.8,,0,,61.47,release-1.2.rst
+release-1.2-release,decoded parity head read (db0438b),signoff run --release on the release-1.2 files: SIGNOFF PASS with the record compared,110075,22.4,106.8,15.7,0,7.8,,0,,61.47,release-1.2.rst

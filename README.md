@@ -27,7 +27,8 @@ frozen, antenna, rebuilt, levels, faults and record not applicable, each with it
 reason), and the measurements, the scan shift simulation through all 16 chains, the
 equivalence check (the final netlist proved equal to the RTL in 30 s, with no x
 setting) and the hand-off views passed (runs/release-1.2.rst). The release run (`signoff run signoff/pfe.toml --release`) on the
-same files was started after it and had not finished when this was written.
+same files also gave SIGNOFF PASS (29 passed, the record compared; frozen, antenna,
+rebuilt, levels and faults not applicable).
 
 Release 1.2 keeps release 1.1's parity read-modify-write turn of 3 cycles in every
 bench run and every case of the parity unit testbench (limit 4, specification,
