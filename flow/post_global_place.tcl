@@ -2,6 +2,19 @@
 
 source [file join [file dirname [info script]] synchronizers.tcl]
 
+# Release the channel A region
+# Global placement has drawn its members into the channel. Left in place, the
+# region would keep the clock tree's leaf buffers and every repair buffer out
+# of the channel, and legalize them far from their loads.
+set channel_group [[ord::get_db_block] findGroup channel_a]
+if {$channel_group ne "NULL"} {
+    set channel_region [$channel_group getRegion]
+    set channel_members [llength [$channel_group getInsts]]
+    odb::dbGroup_destroy $channel_group
+    odb::dbRegion_destroy $channel_region
+    puts "post global placement: channel A region released, $channel_members members placed"
+}
+
 # Keep each synchronizer chain together
 place_synchronizers
 

@@ -145,3 +145,78 @@ dict for {edge placed} $pins {
             [lmap value $box {format %.2f $value}]]
     }
 }
+
+# Channel A region
+# Column pair A holds slot 0 (north), the parity unit (middle) and slot 1
+# (south), and their registers, with the logic cells that serve only them, are
+# drawn into the pair's channel by global placement. Left free, the placer drew
+# half of the parity unit into channel B. Global placement keeps every other
+# cell out of a region, so all three units are members. The legalizer does the
+# same, clock and repair buffers included, so the region is released right
+# after global placement (post_global_place.tcl).
+set channel_units {u_parity.* {g_slot\[0\].*} {g_slot\[1\].*}}
+set members [dict create]
+foreach pattern $channel_units {
+    foreach register [registers_by_name $block $pattern] {
+        if {![[$register getMaster] isBlock]} {
+            dict set members $register 1
+        }
+    }
+}
+set frontier [dict keys $members]
+for {set level 0} {$level < 8 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach inst $frontier {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach source [$net getITerms] {
+                if {![$source isOutputSignal]} {
+                    continue
+                }
+                set driver [$source getInst]
+                set master [$driver getMaster]
+                if {[dict exists $members $driver] || [$master isSequential] || [$master isBlock]} {
+                    continue
+                }
+                set owned 1
+                foreach out [$driver getITerms] {
+                    if {![$out isOutputSignal] || [$out getNet] eq "NULL"} {
+                        continue
+                    }
+                    foreach load [[$out getNet] getITerms] {
+                        if {[$load isInputSignal] && ![dict exists $members [$load getInst]]} {
+                            set owned 0
+                            break
+                        }
+                    }
+                    if {[llength [[$out getNet] getBTerms]]} {
+                        set owned 0
+                    }
+                }
+                if {$owned} {
+                    dict set members $driver 1
+                    lappend next $driver
+                }
+            }
+        }
+    }
+    set frontier $next
+}
+set channel_west [lindex $channel_wests 0]
+set box [list $channel_west $core_lly [expr {$channel_west + $channel_width}] $core_ury]
+set region [odb::dbRegion_create $block channel_a]
+$region setRegionType INCLUSIVE
+lassign [lmap value $box {expr {round($value * $dbu)}}] x1 y1 x2 y2
+odb::dbBox_create $region $x1 $y1 $x2 $y2
+set group [odb::dbGroup_create $region channel_a]
+foreach inst [dict keys $members] {
+    $group addInst $inst
+}
+puts [format "regions: %-14s %5d cells in %s" channel_a [dict size $members] \
+    [lmap value $box {format %.2f $value}]]
