@@ -472,6 +472,51 @@ foreach entry $hold_pins {
     }
 }
 
+# Repeat long wires on register paths within 10 ps of a setup miss
+# The placement and global routing estimates read some SRAM read data wires
+# as short enough, while the routed wire from a macro pin took up to 438 ps
+# at SS (165 um from slot 2's read data to a gather chain mux in one run).
+# Each such wire of over 100 ps gets a buffer halfway between its driver and
+# the load, which then drives the load alone.
+set repeated {}
+foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -slack_max 10] {
+    set end_pin [get_property $path endpoint]
+    if {[get_property $end_pin is_port]} {
+        continue
+    }
+    set previous {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {[llength $previous] && [get_property $pin direction] eq "input"
+            && [get_property [lindex $previous 0] direction] eq "output"} {
+            set driver_pin [lindex $previous 0]
+            set wire_delay [expr {$arrival - [lindex $previous 1]}]
+            set load_name [get_full_name $pin]
+            if {$wire_delay > 100 && ![dict exists $repeated $load_name] && ![get_property $driver_pin is_port]} {
+                set driver_iterm [[$block findInst [get_full_name [get_property $driver_pin instance]]] \
+                                      findITerm [get_property $driver_pin lib_pin_name]]
+                set load_inst [$block findInst [get_full_name [get_property $pin instance]]]
+                set load_iterm [$load_inst findITerm [get_property $pin lib_pin_name]]
+                if {[[$load_iterm getNet] isDoNotTouch] || [$load_inst isDoNotTouch]} {
+                    puts [format "eco: wire %s to %s %.1f ps, kept net, left" [get_full_name $driver_pin] $load_name $wire_delay]
+                } else {
+                    set driver_box [$driver_iterm getBBox]
+                    set load_box [$load_inst getBBox]
+                    set location [list [expr {([$driver_box xCenter] + [$load_box xCenter]) / 2.0 / $dbu}] \
+                                      [expr {([$driver_box yCenter] + [$load_box yCenter]) / 2.0 / $dbu}]]
+                    lappend eco_inserts [list [list $pin] $location BUFx6f_ASAP7_75t_L wire \
+                                            [format "%s to %s %.1f ps on a path to %s at %+.1f ps" [get_full_name $driver_pin] \
+                                                 $load_name $wire_delay [get_full_name $end_pin] [get_property $path slack]]]
+                    dict set repeated $load_name 1
+                }
+            }
+        }
+        set previous [list $pin $arrival]
+    }
+}
+puts "eco: [dict size $repeated] long wires to repeat"
+
 # Take hold buffers out of paths that miss setup
 # The repair pads port input paths for hold in mode shift, where the inputs
 # count from an ideal clock, and routing may stretch the rest of such a path:
@@ -666,7 +711,7 @@ if {[llength $hold_buffers] || [llength $removed]} {
     global_route -end_incremental -allow_congestion
     detailed_route -output_drc $::env(ECO_DRC) -droute_end_iter 64 -verbose 1
 }
-puts "eco: [llength $hold_buffers] buffers for scan inputs and hold"
+puts "eco: [llength $hold_buffers] buffers for scan inputs, hold and long wires"
 
 # Fill and connect the supplies again
 filler_placement [dict keys $fillers]
