@@ -247,6 +247,7 @@ check-floorplan: $(BUILD)/place.done
 
 check-floorplan-fail: $(BUILD)/place.done
 	WORK=$(BUILD)/tests/floorplan_flipped_macro tests/cases/floorplan_flipped_macro/run.sh $(BUILD)/floorplan.def $(BUILD)/place.def
+	WORK=$(BUILD)/tests/floorplan_unit_outside tests/cases/floorplan_unit_outside/run.sh $(BUILD)/floorplan.def $(BUILD)/place.def
 
 # Both run on the final netlist, with the hold and schedule buffers of the
 # last stages.

@@ -34,6 +34,12 @@ MACRO_PLACES = {
     "u_extent": ("C", "south"),
 }
 
+# Units whose registers must stand in the channel of their column pair
+CHANNEL_UNITS = {
+    "A": ["u_parity", "g_slot[0].u_slot", "g_slot[1].u_slot"],
+}
+REGISTER = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
+
 FIRST_STAGE = re.compile(r"^(.*(u_rst_[^.]*|sync[^.]*)\.)(meta|stage1)[\[$]")
 REPEATER = re.compile(r"^(BUF|HB|INV)")
 CLOCK_CELL = re.compile(r"^(BUF|HB|INV|CKINV|ICG)")
@@ -228,6 +234,7 @@ def check_macros(placed, masters, settings, core):
     ordered = [pair for pair, west, east in sorted(edges, key=lambda edge: edge[1])]
     check("column pairs", len(edges) == 3 and ordered == ["A", "B", "C"],
           ", ".join(f"{pair} channel {west:.2f} to {east:.2f} um ({east - west:.2f})" for pair, west, east in edges))
+    check_channel_units(placed, masters, edges)
 
     # Keep-outs around every macro
     halo_x = float(settings.get("MACRO_ROWS_HALO_X", "0") or 0)
@@ -245,6 +252,38 @@ def check_macros(placed, masters, settings, core):
                 intruders.append(f"{plain(name)} near {macro}")
                 break
     check("macro keep-outs", not intruders, f"{len(intruders)} cells inside a keep-out{examples(intruders)}")
+
+
+# Registers of each channel's units inside that channel
+def check_channel_units(placed, masters, edges):
+    units = placed["units"]
+    bounds = {pair: (west, east) for pair, west, east in edges}
+    for pair, prefixes in CHANNEL_UNITS.items():
+        if pair not in bounds:
+            check(f"channel {pair} units", False, f"column pair {pair} has no channel")
+            continue
+        west, east = bounds[pair]
+        counts = {prefix: [0, 0] for prefix in prefixes}
+        outside = []
+        for name, component in placed["components"].items():
+            name = plain(name)
+            prefix = next((prefix for prefix in prefixes if name.startswith(prefix + ".")), None)
+            if prefix is None or not REGISTER.match(component["master"]):
+                continue
+            counts[prefix][1] += 1
+            if component["location"] is None:
+                outside.append(f"{name} unplaced")
+                continue
+            x = component["location"][0] / units
+            if west <= x and x + masters[component["master"]]["size"][0] <= east:
+                counts[prefix][0] += 1
+            else:
+                outside.append(f"{name} at x {x:.2f}")
+        empty = [prefix for prefix, (inside, total) in counts.items() if total == 0]
+        check(f"channel {pair} units", not outside and not empty,
+              ", ".join(f"{prefix} {inside} of {total} registers" for prefix, (inside, total) in counts.items())
+              + f" inside {west:.2f} to {east:.2f} um{examples(outside)}"
+              + (f", no registers found for {', '.join(empty)}" if empty else ""))
 
 
 # Pins on their planned edges
