@@ -90,20 +90,43 @@ proc pin_error {pins target} {
 # Size a buffer for the smallest worst error of its pins
 # The routed wires stay as extracted, so only the buffer's own delay and its
 # input load change with the size. A size must gain 1 ps to replace the
-# routed one.
+# routed one. Only sizes that keep the pins' clock slew within 65 ps at SS
+# count, while any does: a BUFx6f delay buffer beside a loop buffer drove 23
+# loop flops 60 um away at 102 ps (87 ps at TT, over sign-off's 60 ps).
 set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set clock_slew_limit 65.0
+proc pin_slew {pins} {
+    return [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin slew_max}]]
+}
 proc size_for_pins {inst pins target sizes} {
-    set best [list [pin_error $pins $target] [[$inst getMaster] getName]]
+    set current [[$inst getMaster] getName]
+    set choices [list [list [pin_error $pins $target] [pin_slew $pins] $current]]
     $inst setDoNotTouch 0
     foreach size $sizes {
         $inst swapMaster [[ord::get_db] findMaster $size]
-        set error [pin_error $pins $target]
-        if {$error < [lindex $best 0] - 1.0} {
-            set best [list $error $size]
+        lappend choices [list [pin_error $pins $target] [pin_slew $pins] $size]
+    }
+    set within {}
+    foreach choice $choices {
+        if {[lindex $choice 1] <= $::clock_slew_limit} {
+            lappend within $choice
         }
     }
-    $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+    if {![llength $within]} {
+        set best [lindex [lsort -real -index 1 $choices] 0]
+    } elseif {[lindex $choices 0 1] > $::clock_slew_limit} {
+        set best [lindex [lsort -real -index 0 $within] 0]
+    } else {
+        set best [lindex $choices 0]
+        foreach choice $within {
+            if {[lindex $choice 0] < [lindex $best 0] - 1.0} {
+                set best $choice
+            }
+        }
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $best 2]]
     $inst setDoNotTouch 1
+    puts [format "eco: %s sized %s, pin slew %.1f ps at SS" [$inst getName] [lindex $best 2] [lindex $best 1]]
     return [lindex $best 0]
 }
 

@@ -44,8 +44,9 @@ puts "post cts: [llength $taps] ungated tree nets of clk_core to hang scheduled 
 # Pick the tree net that brings the pins nearest the target, among the nets
 # whose arrival lies between two bounds
 # The new wire to the buffer is taken to add 0.25 ps a micrometre, and a near
-# net wins over a far one that is as good.
-proc pick_tap {taps target stage x y dbu earliest latest} {
+# net wins over a far one that is as good. A reach above 0 leaves out nets
+# farther than that many micrometres.
+proc pick_tap {taps target stage x y dbu earliest latest {reach 0}} {
     set best {}
     foreach tap $taps {
         lassign $tap net time box
@@ -55,6 +56,9 @@ proc pick_tap {taps target stage x y dbu earliest latest} {
         set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
         set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
         set distance [expr {double($dx + $dy) / $dbu}]
+        if {$reach > 0 && $distance > $reach} {
+            continue
+        }
         set cost [expr {abs($time + $stage + 0.25 * $distance - $target) + 0.1 * $distance}]
         if {![llength $best] || $cost < [lindex $best 0]} {
             set best [list $cost $distance $net $time $box]
@@ -114,14 +118,17 @@ proc size_buffer {inst pins target sizes corner} {
 # runs/route-13.rst).
 # While the error exceeds 6 ps, the buffer's input moves to a net that is
 # earlier or later than the last one, as the error asks.
-proc hang_pins {name iterms taps target stage location sizes corner} {
+proc hang_pins {name iterms taps target stage location sizes corner reach} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     lassign $location x y
     set earliest -1e9
     set latest 1e9
     set best {}
     for {set attempt 0} {$attempt < 5} {incr attempt} {
-        set tap [pick_tap $taps $target $stage [expr {$x * $dbu}] [expr {$y * $dbu}] $dbu $earliest $latest]
+        set tap [pick_tap $taps $target $stage [expr {$x * $dbu}] [expr {$y * $dbu}] $dbu $earliest $latest $reach]
+        if {![llength $tap] && $reach > 0} {
+            set tap [pick_tap $taps $target $stage [expr {$x * $dbu}] [expr {$y * $dbu}] $dbu $earliest $latest]
+        }
         if {![llength $tap]} {
             break
         }
@@ -208,7 +215,11 @@ proc pin_clusters {iterms dbu} {
 
 # Hang each scheduled group at its offset
 # Each SRAM clock pin gets a buffer of its own beside the macro, and each
-# cluster of loop flops one buffer at its centre.
+# cluster of loop flops one buffer at its centre. A loop cluster takes a tree
+# net within 20 um where one fits, since its buffer stands on the tree net and
+# drives the whole cluster: a net 78 um away left 23 loop flops at the end of
+# a long wire, with a clock slew of 87 ps at TT once a delay buffer had joined
+# it (sign-off allows 60).
 set schedule_buffers {}
 dict for {group settings} $::skew_detached {
     set schedule [dict get $skew_schedule $group]
@@ -224,10 +235,11 @@ dict for {group settings} $::skew_detached {
     }
     set index 0
     set stage 40.0
+    set reach [expr {$group eq "sram_clock" ? 0 : 20}]
     foreach cluster $clusters {
         lassign $cluster x y members
         lassign [hang_pins ${group}_[incr index] $members $taps $target $stage [list $x $y] \
-                     $buffer_sizes $slow] inst error net distance observed
+                     $buffer_sizes $slow $reach] inst error net distance observed
         if {abs($error) <= 6} {
             set stage $observed
         }
