@@ -474,12 +474,16 @@ East band      egress reader's last stage, CRC-32C, egress FIFO and port,
                pass-through stage 2
 ============== ===================================================================
 
-The table gives the macros' places. The logic is placed freely around them and is
-not held to its pair's channel: in the release layout the parity unit's ring and
-read order spread over the channels of pairs A and B, drawn towards the funnel's
-row and page registers in pair C. Regions that held the parity unit in channel A
-were tried and gave the channel's clock sinks up to 100 ps more insertion than the
-rest of the die (run place-09), so the flow has none.
+The table gives the macros' places. The logic of column pair A is held to its
+channel: every register of slot 0, the parity unit and slot 1, with the logic
+cells that serve only them, is a member of a region over channel A during global
+placement. Inside the channel the placer puts slot 0 in the north tier, slot 1
+between the middle and north tiers and the parity unit over the rest, with its
+median beside its macros. The region is released right after global placement,
+because the legalizer keeps every cell that is not a member out of a region, and
+the clock tree's leaf buffers and the repair's buffers must stand beside their
+loads in the channel. The floorplan check requires every register of the three
+units inside channel A. The rest of the logic is placed freely around the macros.
 
 The macros block M1 to M4 only, so the traffic from west to east (the funnel bus,
 the 512-bit gather chain and the 544-bit pass-through) runs on M5 to M7 over the
@@ -623,11 +627,16 @@ unscheduled skew at most 60 ps.
 Two groups of clock pins are scheduled apart from the tree. Before the tree is built
 their pins leave the clock net. Afterwards each SRAM clock pin gets a buffer of its
 own beside the macro, and each cluster of loop flops within 25 um one buffer, driven
-from the tree net whose arrival comes nearest the offset. The offsets count from the
+from the tree net whose arrival comes nearest the offset. A loop cluster takes a
+net within 20 um of it where one fits, because its buffer stands on the tree net
+and a long wire to the flops breaks the 60 ps clock slew limit at TT (run
+route-17). The offsets count from the
 mean arrival of ``clk_core`` at its registers at the slow corner, and each must be
 met within 15 ps there. After routing, an ECO on the extracted wiring resizes a
 group's buffer, adds a delay buffer after an early one, or moves a late one that no
 size mends to an earlier tree net within 150 um, and then routes those nets again.
+It sizes these buffers only among sizes that keep their pins' clock slew within
+65 ps at SS, while any does.
 
 =============== ======= ==========================================================
 Group           Offset  Reason
@@ -648,10 +657,11 @@ loop flops              whether the intake takes the next beat, and ``fc_split``
 
 The plan also named the parity unit's read-modify-write flops, should placed timing
 ask for an offset. It does not: the read path from the parity macros and slots 0 and
-1 into ``cap`` is not among the worst paths of the release layout, and the worst
-``clk_core`` path, the parity write data from ``cap_entry`` through the ring's
-six-way select and the XOR into ``wr_data``, keeps 13.6 ps at SS in the flow's
-report (run route-12). No parity group is scheduled.
+1 into ``cap`` is not among the worst paths of the release layout. The parity write
+data from ``cap_entry`` through the ring's six-way select and the XOR into
+``wr_data`` keeps 44.1 ps at SS in sign-off's slack check, beside the worst
+``clk_core`` path, an SRAM read into the gather chain at 43.2 ps (run release-1.3).
+No parity group is scheduled.
 
 An early clock gives setup time back as hold time at the fast corner, so the SRAM
 offset was chosen with the hold-buffer budget (7% of cell area). Hold is repaired
@@ -659,20 +669,23 @@ with a margin of 5 ps after the tree and 10 ps after global routing, and the ECO
 on the routed design puts a delay buffer before each register input within 6 ps
 of a hold miss at FF, with a chain of them where the miss is larger (the
 synchronizer nets, which the flow keeps from repair, are mended only there).
-The release database holds 6,037 hold buffers with 502.8 um2, 3.00% of the
-16,787.5 um2 of standard cells (``make check-cells``).
+The same ECO puts a buffer halfway along each wire of over 100 ps on a register
+path within 10 ps of a setup miss at SS. Global routing reads some SRAM read data
+wires as short enough, while routed they took up to 438 ps (run route-16).
+The release database holds 9,353 hold buffers with 744.8 um2, 4.35% of the
+17,125.1 um2 of standard cells (``make check-cells``, run release-1.3).
 
 The achieved arrivals below are offsets from the mean ``clk_core`` arrival at its
 registers, measured on the extracted routing of the release database (run
-release-1.1, the layout of route-12 rebuilt from a clean checkout) by the
+release-1.3, the layout of route-17 rebuilt from a clean checkout) by the
 project's clock check (``make check-clocks``). Only the slow corner is judged. At
 the fast corner the whole tree is faster, so the offsets shrink with it.
 
 =============== ======= ============================== ==============================
 Group           Offset  Achieved at SS (worst error)   Achieved at FF
 =============== ======= ============================== ==============================
-SRAM clock pins -60 ps  -68.7 to -50.7 ps (9.3 ps)     -51.1 to -31.1 ps
-Loop flops      -10 ps  -19.9 to -5.1 ps (9.9 ps)      -17.3 to -1.1 ps
+SRAM clock pins -60 ps  -69.0 to -55.9 ps (9.0 ps)     -50.4 to -29.2 ps
+Loop flops      -10 ps  -19.0 to -15.3 ps (9.0 ps)     -14.4 to -10.5 ps
 =============== ======= ============================== ==============================
 
 
@@ -725,4 +738,5 @@ and M9 at a 10.8 um pitch, sign-off of route-10 read 3.12% on VDD and 2.96% on V
 both at a ``clk_fab`` tree buffer at such a row end beside the slot 5 macro (about
 8 mV of the 21.8 mV came from the one-sided rail). M8 and M9 now stand at a 5.4 um
 pitch, which cuts the upper layers' share; sign-off's IR check of route-11 read
-1.77% on VDD and 2.18% on VSS, and that of route-12 (release 1.1) 1.87% and 1.99%.
+1.77% on VDD and 2.18% on VSS, that of route-12 (release 1.1) 1.87% and 1.99%, and
+that of release 1.3 1.91% and 1.84%.
