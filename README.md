@@ -20,25 +20,35 @@ view is [doc/layout.png](doc/layout.png) (`make picture`).
 
 ## Status
 
-**Signed off.** Release 1.2 is the layout of the decoded parity read, built from a
-clean checkout of commit `c9f73bc` (RTL of `db0438b`) with `build/` empty. `make
-signoff` on it passed as a whole: sign-off gave SIGNOFF PASS (28 checks passed;
-frozen, antenna, rebuilt, levels, faults and record not applicable, each with its
-reason), and the measurements, the scan shift simulation through all 16 chains, the
-equivalence check (the final netlist proved equal to the RTL in 30 s, with no x
-setting) and the hand-off views passed (runs/release-1.2.rst). The release run (`signoff run signoff/pfe.toml --release`) on the
-same files also gave SIGNOFF PASS (29 passed, the record compared; frozen, antenna,
-rebuilt, levels and faults not applicable).
+**Signed off, release run pending.** Release 1.3 is the layout with the logic of column pair A held in
+its channel, built from a clean checkout of commit `04b068e` (RTL of `db0438b`, as
+release 1.2) with `build/` empty. `make signoff` on it passed as a whole: sign-off
+gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
+not applicable, each with its reason), and the measurements, the scan shift simulation
+through all 16 chains, the equivalence check (the final netlist proved equal to the RTL in 27 s, with no x
+setting) and the hand-off views
+passed (runs/release-1.3.rst). The release run (`signoff run signoff/pfe.toml
+--release`) on the same files was started and stopped unfinished (19 checks passed,
+none failed), so release 1.3 still lacks its release run.
 
-Release 1.2 keeps release 1.1's parity read-modify-write turn of 3 cycles in every
-bench run and every case of the parity unit testbench (limit 4, specification,
-Parity), and closes release 1.1's open equivalence item: the parity unit now reads
-its ring's head entry through a decode, so the RTL holds no x for the checker to
-fill in. The layout needed three flow changes, each found by reading the first
-layout's trees and paths (runs/route-13.rst): a clock tree of BUFx8 and BUFx12f
-only, the clock muxes kept from repair, and the SRAM schedule buffers placed beside
-their tap nets; and the ECO stage now takes surplus hold buffers out of paths that
-are short of setup, and drives the clock muxes' select inputs with strong buffers.
+Release 1.3 closes the last open item of the parity read-modify-write work: every
+register of the parity unit, and of slots 0 and 1, now stands in the channel of
+column pair A beside their macros, where release 1.2 had 2,122 of the unit's 5,158
+registers in channel B and beyond. Earlier regions had kept the clock tree's leaf
+buffers out of the channel, because the legalizer, like global placement, keeps
+every cell that is not a member out of a region. The flow now draws the three units
+into the channel with a region during global placement and releases it right after
+(runs/route-16.rst). The layout that this gave missed setup on four SRAM read data
+wires that global routing had read as short, and the ECO stage now puts a buffer
+halfway along such wires. A first `make signoff` on that flow (commit `df7ce08`)
+failed sign-off's clock check on 23 loop flops of the fill pointer (clock slew
+86.7 ps at TT against 60), whose schedule buffer had taken a tree net 78 um away.
+A loop cluster now takes a tree net within 20 um (commit `04b068e`). The floorplan
+check fails on any register of the three units outside channel A.
+
+Release 1.2 is commit `c9f73bc` (layout of the same RTL with every unit placed
+freely, runs/release-1.2.rst). It kept release 1.1's parity read-modify-write turn
+of 3 cycles and closed release 1.1's open equivalence item.
 
 Release 1.1 is commit `75f7e86` (layout of run route-12, runs/release-1.1.rst); its
 equivalence part failed. To rebuild a release, check its commit out into an empty
@@ -75,47 +85,53 @@ utilization is a core of 344.034 by 270.000 um inside a die of 348.354 by 274.32
   (runs/release-1.1.rst). The parity checks pass unchanged (largest turn 3 cycles),
   and the netlist starts global placement at 61.47%.
 
+Release 1.3 changed no RTL, only the flow, and its netlist starts global placement
+at 61.47% as release 1.2's did.
+
 ## Targets and results
 
-Figures come from run release-1.2 (commit `c9f73bc`): sign-off's whole run and the
+Figures come from run release-1.3 (commit `04b068e`): sign-off's whole run and the
 project's own checks on the same final database. runs/ holds each run's record, and
 runs/signoff.csv the figures that sign-off recorded.
 
 | Target | Limit | Measured |
 |---|---|---|
-| clk_core 1.40 GHz, setup at SS | slack >= 0 | +22.4 ps (sign-off, mode func) |
-| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +15.7 ps, +106.8 ps (sign-off) |
-| Bounded paths (asynchronous and scan inputs), setup at SS | slack >= 0 | +34.7 ps (scan_in[0] to its first flop, 400 ps bound) |
-| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +7.8 / +7.8 ps (sign-off) |
+| clk_core 1.40 GHz, setup at SS | slack >= 0 | +43.2 ps (sign-off, mode func) |
+| clk_fab 1.60 GHz, clk_csr 700 MHz, setup at SS | slack >= 0 | +18.9 ps, +75.6 ps (sign-off) |
+| Bounded paths (asynchronous and scan inputs), setup at SS | slack >= 0 | +66.6 ps (scan_in[4] to its first flop, 400 ps bound) |
+| Hold at FF with 5% OCV, modes func and shift | slack >= 0 | +8.1 / +8.1 ps (sign-off) |
 | Parity read-modify-write turn | <= 4 cycles | 3 cycles in every run (`make parity-check`) |
-| Insertion delay, clk_core / clk_fab | <= 380 ps | 320.6 / 301.5 ps |
-| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 39.5 / 23.2 / 16.8 ps |
-| SRAM clock pins at -60 ps | within 15 ps at SS | -68.9 to -54.3 ps (worst error 8.9 ps) |
-| Fill-pointer loop flops at -10 ps | within 15 ps at SS | -9.5 to -6.3 ps (worst error 3.7 ps) |
-| Hold buffers | < 7% of cell area | 4.84% (10,282 buffers, 825.4 of 17,063.4 um2) |
-| SLVT cells | <= 32% | 8.87% (9,759 of 110,075) |
+| Parity unit in channel A, beside its macros | every register in the channel | 5,158 of 5,158 (slots 0 and 1: 1,009 and 1,009 of 1,009), floorplan check |
+| Insertion delay, clk_core / clk_fab | <= 380 ps | 302.1 / 284.2 ps |
+| Unscheduled skew, clk_core / clk_fab / clk_csr | <= 60 ps | 33.6 / 23.8 / 11.9 ps |
+| SRAM clock pins at -60 ps | within 15 ps at SS | -69.0 to -55.9 ps (worst error 9.0 ps) |
+| Fill-pointer loop flops at -10 ps | within 15 ps at SS | -19.0 to -15.3 ps (worst error 9.0 ps) |
+| Hold buffers | < 7% of cell area | 4.35% (9,353 buffers, 744.8 of 17,125.1 um2) |
+| SLVT cells | <= 32% | 10.04% (11,092 of 110,480) |
 | Starting utilization | 62% | 61.47% (61.69% at the freeze) |
 | Aspect ratio, die area | 1:1 to 1.3:1, 95,560 to 95,561 um2 | 1.274, 95,560.5 um2 |
 | Signal layers | M1 to M7, M8/M9 power only | as required (sign-off routing) |
-| Static IR drop | <= 3% per rail | VDD 1.86%, VSS 2.05% (estimate: typical-only SRAM models) |
-| Slew, capacitance | <= 320 ps, Liberty limits | worst slew 268 ps, cap 14.2 of 23.0 fF |
+| Static IR drop | <= 3% per rail | VDD 1.91%, VSS 1.84% (estimate: typical-only SRAM models) |
+| Slew, capacitance | <= 320 ps, Liberty limits | worst slew 246 ps, cap 9.8 of 23.0 fF; clock slew at TT 48.2 of 60 ps |
 | Sustained intake | >= 0.999 x 51.2 x 6/8 GB/s | 38.39 GB/s (0.9997), bench workload |
 | Router violations | 0 | 0 |
 | DRC, LVS | no class beyond stock / clean | pass (DRC on 196 of 980 windows), pass |
-| Equivalence | proved | proved: the final netlist equal to the RTL with no x setting (30 s); sign-off equiv and rtl pass |
+| Equivalence | proved | proved: the final netlist equal to the RTL with no x setting (27 s); sign-off equiv and rtl pass |
 | Scan | 16 chains, full scan | 16 chains; shift simulation of the final netlist passes |
 | Unknown control outputs after reset | none | none (four-state simulation) |
 | Mutants, coverage | sign-off bars | 27 of 30 and 17 of 20 caught; lines 99.9%, branches 98.6% |
-| Power | reported | 292.7 mW at TT on the workload (estimate) |
+| Power | reported | 295.8 mW at TT on the workload (estimate) |
 
 ## Open items
 
 | Item | Figure and cause |
 |---|---|
-| parity unit in channel A | the unit's logic spreads over the channels of column pairs A and B (doc/floorplan.png). Every region that held it in channel A, beside its macros, missed the clock targets (skew 83.5 to 126.7 ps against 60) or lost setup (runs/place-09.rst, runs/route-13.rst). The cause was found on this RTL: the channel fills with the unit's 16,046 cells, so the leaf buffers of the clock tree, which join no region, are legalized outside it a median 47.6 um from their registers (1.4 um without the region). Moving those buffers into the region left the rows packed and setup lost. The flow keeps no region |
+| release run of release 1.3 | `signoff run signoff/pfe.toml --release` on the files of `make signoff` from a clean checkout of `04b068e` was stopped unfinished by the end of the working session, with 19 checks passed and none failed; the checks rtl, gatesim, clocks, sdc, constrained, exceptions, drc, mutants, goals and record (the comparison with runs/signoff.csv) had not reported (runs/release-1.3.rst). Release 1.2 (`c9f73bc`) has both runs |
 | mutants | the bars pass; the six survivors are listed with their reasons in doc/verification.rst. The one in the parity unit (`slots_read` after a short stripe) cannot be seen from the ports, and the parity unit testbench catches it |
-| hold margin | the worst hold path, +7.8 ps at FF in both modes, is a scan shift path inside slot 4; the flow repairs hold with 5 to 10 ps of margin, and sign-off's extraction reads a few ps less |
-| sensitivity of the clock tree | the tree builder's leaf sizing stands close to a step: on one placement it built 871 leaves and 70 ps more latency than on another, and the flow's list of cells not to use moved it (runs/route-13.rst). The BUFx8/BUFx12f list met the targets on both placements tried, but a new netlist can land elsewhere |
+| hold margin | the worst hold path, +8.1 ps at FF in both modes, lies inside the egress FIFO; the flow repairs hold with 5 to 10 ps of margin, and sign-off's extraction reads a few ps less |
+| SRAM read data wires | global routing reads the wires from the SRAMs' read data pins to the gather chain muxes as short enough, while routed they took up to 438 ps at SS (runs/route-16.rst). The ECO stage repeats every such wire of over 100 ps on a path within 10 ps of a setup miss (five on this layout); the placement itself does not hold those muxes near the pins |
+| sensitivity of the clock tree | the tree builder's leaf sizing stands close to a step: on one placement it built 871 leaves and 70 ps more latency than on another, and the flow's list of cells not to use moved it (runs/route-13.rst). The BUFx8/BUFx12f list met the targets on the three placements tried since, but a new netlist can land elsewhere |
+| DRC sampling | sign-off's deck ran on 196 of the die's 980 windows; its 203,304 markers lie in 15 rules that stock blocks break too (14 on release 1.2), which sign-off does not judge |
 
 ## Using the repository
 
