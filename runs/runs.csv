@@ -49,4 +49,4 @@ route-16,decoded parity head read (db0438b),routed with slots 0 and 1 and the pa
 release-1.3-a,decoded parity head read (db0438b),make signoff from a clean checkout of df7ce08 (route-16 rebuilt): clocks failed (loop flop clock slew 86.7 ps at TT); 27 passed; every own part passed,110742,28.9,77.7,18.0,0,7.3,,0,,61.47,release-1.3.rst
 route-17,decoded parity head read (db0438b),route-16 with the loop cluster on a tree net within 20 um: loop flop clock slew 50.4 ps at TT (flow extraction),110480,32.7,80.3,25.4,0,8.4,,0,,61.47,route-16.rst
 release-1.3,decoded parity head read (db0438b),make signoff from a clean checkout of 04b068e: SIGNOFF PASS; every own part passes; slots 0 and 1 and the parity unit in channel A,110480,43.2,75.6,18.9,0,8.1,,0,,61.47,release-1.3.rst
-release-1.3-release,decoded parity head read (db0438b),signoff run --release on the release-1.3 files: stopped unfinished after 56 minutes (19 passed; none failed),110480,,,,,,,,,,release-1.3.rst
+release-1.3-release,decoded parity head read (db0438b),signoff run --release on the release-1.3 files (clean checkout of 04b068e): SIGNOFF PASS (29 passed, the record check among them),110480,43.2,75.6,18.9,0,8.1,,0,,61.47,release-1.3.rst

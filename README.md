@@ -20,7 +20,7 @@ view is [doc/layout.png](doc/layout.png) (`make picture`).
 
 ## Status
 
-**Signed off, release run pending.** Release 1.3 is the layout with the logic of column pair A held in
+**Signed off.** Release 1.3 is the layout with the logic of column pair A held in
 its channel, built from a clean checkout of commit `04b068e` (RTL of `db0438b`, as
 release 1.2) with `build/` empty. `make signoff` on it passed as a whole: sign-off
 gave SIGNOFF PASS (28 checks passed; frozen, antenna, rebuilt, levels, faults and record
@@ -28,8 +28,9 @@ not applicable, each with its reason), and the measurements, the scan shift simu
 through all 16 chains, the equivalence check (the final netlist proved equal to the RTL in 27 s, with no x
 setting) and the hand-off views
 passed (runs/release-1.3.rst). The release run (`signoff run signoff/pfe.toml
---release`) on the same files was started and stopped unfinished (19 checks passed,
-none failed), so release 1.3 still lacks its release run.
+--release`) on the same files gave SIGNOFF PASS as well (29 checks passed, the
+comparison with runs/signoff.csv among them; frozen, antenna, rebuilt, levels and
+faults not applicable). The figures below come from those two runs.
 
 Release 1.3 closes the last open item of the parity read-modify-write work: every
 register of the parity unit, and of slots 0 and 1, now stands in the channel of
@@ -91,7 +92,7 @@ at 61.47% as release 1.2's did.
 ## Targets and results
 
 Figures come from run release-1.3 (commit `04b068e`): sign-off's whole run and the
-project's own checks on the same final database. runs/ holds each run's record, and
+project's own checks on the same final database, which the release run passed again. runs/ holds each run's record, and
 runs/signoff.csv the figures that sign-off recorded.
 
 | Target | Limit | Measured |
@@ -126,7 +127,6 @@ runs/signoff.csv the figures that sign-off recorded.
 
 | Item | Figure and cause |
 |---|---|
-| release run of release 1.3 | `signoff run signoff/pfe.toml --release` on the files of `make signoff` from a clean checkout of `04b068e` was stopped unfinished by the end of the working session, with 19 checks passed and none failed; the checks rtl, gatesim, clocks, sdc, constrained, exceptions, drc, mutants, goals and record (the comparison with runs/signoff.csv) had not reported (runs/release-1.3.rst). Release 1.2 (`c9f73bc`) has both runs |
 | mutants | the bars pass; the six survivors are listed with their reasons in doc/verification.rst. The one in the parity unit (`slots_read` after a short stripe) cannot be seen from the ports, and the parity unit testbench catches it |
 | hold margin | the worst hold path, +8.1 ps at FF in both modes, lies inside the egress FIFO; the flow repairs hold with 5 to 10 ps of margin, and sign-off's extraction reads a few ps less |
 | SRAM read data wires | global routing reads the wires from the SRAMs' read data pins to the gather chain muxes as short enough, while routed they took up to 438 ps at SS (runs/route-16.rst). The ECO stage repeats every such wire of over 100 ps on a path within 10 ps of a setup miss (five on this layout); the placement itself does not hold those muxes near the pins |
