@@ -170,6 +170,8 @@ module pfe_tb;
   bit      record_times = 0;
   realtime intake_time [$];
   int      core_grace = 0;
+  row_t    held_data [$];
+  bit      held_last [$];
 
   // egress receiver
 
@@ -540,6 +542,43 @@ module pfe_tb;
         csr_write_ok(ADDR_CTRL, {30'd0, irq_enable, 1'b1});
     endtask
 
+    // start a flush with a power-fail request that stays high
+    static task start_flush_held();
+      flush_count++;
+      arm_monitor();
+      intake_enabled = 1;
+      #(random_range(50, 650) * 1ps);
+      pfail_req = 1;
+    endtask
+
+    // keep the queued beats back, so that a run can offer them in a chosen cycle
+    static function void hold_beats();
+      while (intake_data.size() > 0) begin
+        held_data.push_back(intake_data.pop_front());
+        held_last.push_back(intake_last.pop_front());
+      end
+    endfunction
+
+    static function void release_beats(int count);
+      for (int i = 0; i < count && held_data.size() > 0; i++) begin
+        intake_data.push_back(held_data.pop_front());
+        intake_last.push_back(held_last.pop_front());
+      end
+    endfunction
+
+    static function int core_cycles(realtime from, realtime to);
+      return $rtoi((to - from) * 1000.0 / real'(core_low_ps + core_high_ps) + 0.5);
+    endfunction
+
+    static task wait_intake_open(string what);
+      for (int i = 0; i < 400 && in_ready !== 1'b1; i++)
+        @(posedge core_clock);
+      if (in_ready !== 1'b1)
+        fail($sformatf("%s: in_ready did not rise after the start", what));
+      repeat (4)
+        @(posedge core_clock);
+    endtask
+
     static task set_irq_enable(bit enable);
       irq_enable = enable;
       csr_write_ok(ADDR_CTRL, {30'd0, enable, 1'b0});
@@ -554,7 +593,7 @@ module pfe_tb;
     endtask
 
     // wait for DONE and check the status, counters and interrupt of the finished flush
-    static task finish_flush(int limit_ns = 100000);
+    static task finish_flush(int limit_ns = 100000, bit keep_status = 0);
       realtime deadline;
       wait_egress_drained(limit_ns);
       deadline = $realtime + 2000;
@@ -583,10 +622,12 @@ module pfe_tb;
       csr_expect(ADDR_RECORDS, model.records, "RECORDS");
 
       // clear the status bits and the interrupt
-      csr_write_ok(ADDR_STATUS, 32'hF);
-      csr_expect(ADDR_STATUS, 0, "STATUS after clear");
-      if (csr_irq !== 1'b0)
-        fail("interrupt still high after DONE was cleared");
+      if (!keep_status) begin
+        csr_write_ok(ADDR_STATUS, 32'hF);
+        csr_expect(ADDR_STATUS, 0, "STATUS after clear");
+        if (csr_irq !== 1'b0)
+          fail("interrupt still high after DONE was cleared");
+      end
       intake_enabled = 0;
       $display("flush %0d done: %0d pages, %0d chunks, %0d stripes, %0d records", flush_count, model.pages.size(),
                model.chunks, model.stripes, model.records);
@@ -621,6 +662,8 @@ module pfe_tb;
         intake_enabled = 0;
         intake_data.delete();
         intake_last.delete();
+        held_data.delete();
+        held_last.delete();
       end
       if (csr) begin
         rst_csr_n = 0;
@@ -670,6 +713,24 @@ module pfe_tb;
         fail($sformatf("%s: BUSY is set", what));
       if (csr_irq !== 1'b0)
         fail($sformatf("%s: interrupt is high", what));
+    endtask
+
+    // check that no flush runs: in_ready stays low, no beat is taken and BUSY reads 0
+    static task expect_closed(int cycles, string what);
+      int taken_before = intake_taken;
+      int open_cycles = 0;
+      repeat (cycles) begin
+        @(posedge core_clock);
+        if (in_ready !== 1'b0)
+          open_cycles++;
+      end
+      if (open_cycles > 0)
+        fail($sformatf("%s: in_ready high in %0d of %0d cycles", what, open_cycles, cycles));
+      if (intake_taken != taken_before)
+        fail($sformatf("%s: %0d intake beats taken", what, intake_taken - taken_before));
+      csr_read(ADDR_STATUS);
+      if (csr_data[0] !== 1'b0)
+        fail($sformatf("%s: BUSY is set", what));
     endtask
 
     static task check_reset_registers(string what);
@@ -1671,6 +1732,254 @@ module pfe_tb;
       keep_pages = 0;
     endtask
 
+    // A power-fail request held high through a clk_core reset starts no flush when the reset
+    // ends. The main block raises pfail_req before the power-on reset for this run.
+    static task test_pfail_held();
+      pfe_frame frames [$];
+      pfe_frame next [$];
+      int taken_before;
+
+      // high from before the power-on reset
+      $display("pfail_req high through the power-on reset");
+      set_irq_enable(1);
+      small_frames(next, 800);
+      prepare_flush(next);
+      expect_closed(200, "pfail_req high through the power-on reset");
+      csr_expect(ADDR_STATUS, 0, "STATUS after the power-on reset with pfail_req high");
+      restart_by_pfail();
+
+      // high through a clk_core reset in mid-stream
+      $display("pfail_req high through a clk_core reset in mid-stream");
+      add_bytes(frames, longint'(slots + 2) * DATA_BYTES);
+      frames.push_back(make_end());
+      prepare_flush(frames);
+      start_flush_held();
+      taken_before = intake_taken;
+      for (int i = 0; i < 20000 && intake_taken < taken_before + 1000; i++)
+        @(posedge core_clock);
+      if (intake_taken < taken_before + 1000 || intake_data.size() == 0)
+        fail($sformatf("%0d beats taken and %0d left at the clk_core reset, not in mid-stream",
+                       intake_taken - taken_before, intake_data.size()));
+      #(random_range(1, 700) * 1ps);
+      pulse_reset(1, 0, 0);
+      wait_egress_quiet();
+      small_frames(next, 1500);
+      prepare_flush(next);
+      expect_closed(200, "pfail_req high through a clk_core reset in mid-stream");
+      csr_expect(ADDR_STATUS, 0, "STATUS after a clk_core reset in mid-stream with pfail_req high");
+      check_counters_clear("counters after a clk_core reset with pfail_req high");
+      restart_by_pfail();
+
+      // high through a clk_core reset after its flush has ended, with DONE set
+      $display("pfail_req high through a clk_core reset after DONE");
+      small_frames(frames, 2000);
+      prepare_flush(frames);
+      start_flush_held();
+      finish_flush(100000, 1);
+      repeat (20)
+        @(posedge core_clock);
+      #(random_range(1, 700) * 1ps);
+      pulse_reset(1, 0, 0);
+      small_frames(next, 700);
+      prepare_flush(next);
+      expect_closed(200, "pfail_req high through a clk_core reset after DONE");
+      csr_expect(ADDR_STATUS, STATUS_DONE, "STATUS keeps DONE through the clk_core reset");
+      csr_write_ok(ADDR_STATUS, 32'hF);
+      csr_expect(ADDR_STATUS, 0, "STATUS after DONE was cleared");
+      restart_by_pfail();
+
+      // rising inside a clk_core reset while idle
+      $display("pfail_req rising inside a clk_core reset");
+      repeat (40)
+        @(posedge core_clock);
+      #(random_range(1, 700) * 1ps);
+      $display("reset clk_core at %0.3f ns for %0d ps, pfail_req rising in it", $realtime, RESET_PS);
+      assert_resets(1, 0, 0);
+      #((RESET_PS / 2) * 1ps);
+      pfail_req = 1;
+      #((RESET_PS - RESET_PS / 2) * 1ps);
+      release_resets(1, 0, 0);
+      small_frames(next, 3000);
+      prepare_flush(next);
+      expect_closed(200, "pfail_req rising inside a clk_core reset");
+      csr_expect(ADDR_STATUS, 0, "STATUS after pfail_req rose inside a clk_core reset");
+      restart_by_pfail();
+    endtask
+
+    // lower a held power-fail request, then run the prepared flush from a new rising edge
+    static task restart_by_pfail();
+      pfail_req = 0;
+      expect_closed(20, "after pfail_req fell");
+      start_flush(1);
+      finish_flush();
+    endtask
+
+    // Two frame errors in adjacent clk_core cycles make two FRAME_ERR events, which must not
+    // cancel in clk_csr, which samples the toggle in every second clk_core cycle.
+    static task test_event_pairs();
+      set_irq_enable(1);
+
+      // a bad header and an early in_last in the next cycle, the header in each clk_csr phase
+      for (int kind = 0; kind < 4; kind++)
+        for (int phase = 0; phase < 2; phase++)
+          run_error_pair(kind, phase);
+
+      // a frame error held through a clk_csr reset, and a second one offered at each cycle after it
+      run_held_errors();
+
+      // a frame error held after both resets, with the next one in the cycle after it is sent
+      for (int phase = 0; phase < 2; phase++)
+        for (int beats = 1; beats <= 2; beats++)
+          run_held_after_reset(phase, beats);
+    endtask
+
+    static task run_error_pair(int kind, int phase);
+      pfe_frame frames [$];
+      pfe_frame frame;
+      realtime edge_time;
+      int header_cycle;
+
+      case (kind)
+        0: frame = make_chunk(pick_lba(50), 100);
+        1: frame = make_chunk(pick_lba(50), 5000);
+        2: frame = make_chunk(pick_lba(50), 600, 2);
+        default: frame = make_chunk(pick_lba(50), 2679, 3);
+      endcase
+      frame.data = frame.data[0:0];
+      frames.push_back(frame);
+      frames.push_back(make_end());
+      $display("error pair: LENGTH %0d KIND %0d, header in clk_csr phase %0d", frame.length_field, frame.kind, phase);
+      csr_write_ok(ADDR_STATUS, STATUS_FRAME_ERR);
+      csr_expect(ADDR_STATUS, 0, "STATUS before the error pair");
+      prepare_flush(frames);
+      hold_beats();
+      start_flush();
+      wait_intake_open("error pair");
+
+      // Offer the beats from the clk_core edge after a clk_csr edge, or one cycle later, so that
+      // the header is taken at a clk_csr edge in phase 0 and between two in phase 1.
+      intake_time.delete();
+      record_times = 1;
+      @(posedge csr_clock);
+      edge_time = $realtime;
+      #(200ps);
+      if (phase) begin
+        @(posedge core_clock);
+        #(200ps);
+      end
+      release_beats(3);
+      for (int i = 0; i < 100 && intake_time.size() < 2; i++)
+        @(posedge core_clock);
+      record_times = 0;
+      finish_flush();
+
+      if (intake_time.size() < 2) begin
+        fail("error pair: beats not taken");
+      end else begin
+        header_cycle = core_cycles(edge_time, intake_time[0]);
+        if (header_cycle % 2 != phase || core_cycles(intake_time[0], intake_time[1]) != 1)
+          fail($sformatf("error pair: header taken %0d cycles after the clk_csr edge, data beat %0d cycles after it",
+                         header_cycle, core_cycles(intake_time[0], intake_time[1])));
+      end
+    endtask
+
+    // Take a bad header in each clk_csr reset of one flush, then offer a second bad header at
+    // an offset of 4 to 16 clk_core cycles from the reset's release. The first error is held and
+    // sent a fixed number of cycles after the synchronized reset ends, and one offset puts the
+    // second error in the cycle right after it.
+    static task run_held_errors();
+      pfe_frame frames [$];
+      pfe_frame frame;
+      int first;
+      int second;
+
+      for (int offset = 4; offset <= 16; offset++) begin
+        frames.push_back(make_chunk(pick_lba(50), 600, 2));
+        frame = make_chunk(pick_lba(50), 512);
+        frame.length_field = 100;
+        frames.push_back(frame);
+      end
+      first = frames[0].beat_count();
+      second = frames[1].beat_count();
+      frames.push_back(make_end());
+      prepare_flush(frames);
+      hold_beats();
+      start_flush();
+      wait_intake_open("held frame errors");
+
+      for (int offset = 4; offset <= 16; offset++) begin
+        @(posedge csr_clock);
+        #(300ps);
+        $display("reset clk_csr at %0.3f ns with a frame error in it, second error %0d cycles after it", $realtime,
+                 offset);
+        assert_resets(0, 1, 0);
+        #(8ns);
+        release_beats(first);
+        #((RESET_PS - 8000) * 1ps);
+        @(posedge csr_clock);
+        #(300ps);
+        release_resets(0, 1, 0);
+        repeat (offset)
+          @(posedge core_clock);
+        #(200ps);
+        release_beats(second);
+        repeat (40)
+          @(posedge core_clock);
+        csr_expect(ADDR_STATUS, STATUS_BUSY | STATUS_FRAME_ERR,
+                   $sformatf("STATUS after a frame error held through the clk_csr reset, second error at %0d", offset));
+      end
+      release_beats(1);
+      finish_flush();
+    endtask
+
+    // Reset clk_core and clk_csr, release clk_csr first, and raise pfail_req one cycle after
+    // rst_core_n, in each clk_csr phase. The flush may then take its bad header while events
+    // are still held after the reset, and its early in_last (after one or two data beats)
+    // falls in the cycle after the held error is sent. An edge this close to the reset may go
+    // unseen, and the flush is then started again.
+    static task run_held_after_reset(int phase, int beats);
+      pfe_frame frames [$];
+      pfe_frame frame;
+      int taken_before;
+
+      frame = make_chunk(pick_lba(50), 600, 2);
+      frame.data = frame.data[0:beats - 1];
+      frames.push_back(frame);
+      frames.push_back(make_end());
+      @(posedge csr_clock);
+      #(300ps);
+      $display("reset clk_core and clk_csr at %0.3f ns, pfail_req after it in clk_csr phase %0d, %0d data beats",
+               $realtime, phase, beats);
+      assert_resets(1, 1, 0);
+      prepare_flush(frames);
+      flush_count++;
+      arm_monitor();
+      intake_enabled = 1;
+      taken_before = intake_taken;
+      #(RESET_PS * 1ps);
+      release_resets(0, 1, 0);
+      #(6ns);
+      @(posedge csr_clock);
+      #(300ps);
+      if (phase) begin
+        @(posedge core_clock);
+        #(300ps);
+      end
+      release_resets(1, 0, 0);
+      @(posedge core_clock);
+      #(300ps);
+      pfail_req = 1;
+      #(4ns);
+      pfail_req = 0;
+      repeat (40)
+        @(posedge core_clock);
+      if (intake_taken == taken_before) begin
+        $display("power-fail edge at the reset release not seen, started again");
+        pulse_pfail();
+      end
+      finish_flush();
+    endtask
+
   endclass
 
   // clk_core and clk_csr from one process, so that their edges fall in one time step
@@ -1992,6 +2301,10 @@ module pfe_tb;
     if (pfe_crc32c::of_string("123456789") != 32'hE3069283)
       pfe_bench::fail("CRC-32C of the check string is wrong");
 
+    // raise the power-fail request before the power-on reset in the run that checks it
+    if (test_name == "reset_core")
+      pfail_req = 1;
+
     // power-on reset of all three domains
     // The design's assertions stay off until the reset has passed every reset synchronizer,
     // because the synchronized resets are unknown for their first three clock edges.
@@ -2015,11 +2328,17 @@ module pfe_tb;
     case (test_name)
       "workload":   pfe_bench::test_workload();
       "boundary":   pfe_bench::test_boundary();
-      "frames":     pfe_bench::test_frames();
+      "frames": begin
+        pfe_bench::test_frames();
+        pfe_bench::test_event_pairs();
+      end
       "stalls":     pfe_bench::test_stalls();
       "eos":        pfe_bench::test_eos();
       "csr":        pfe_bench::test_csr();
-      "reset_core": pfe_bench::test_reset_core();
+      "reset_core": begin
+        pfe_bench::test_pfail_held();
+        pfe_bench::test_reset_core();
+      end
       "reset_fab":  pfe_bench::test_reset_fab();
       "reset_csr":  pfe_bench::test_reset_csr();
       "reset_all":  pfe_bench::test_reset_all();
