@@ -123,13 +123,15 @@ module pfe #(
   );
 
   // power-fail request
+  // The synchronizer has no reset, so that its output follows the pin's level
+  // through a clk_core reset.
   logic pfail;
 
   pfe_sync #(
     .WIDTH (1)
   ) u_pfail_sync (
     .clk (core_clk),
-    .rst (core_rst),
+    .rst (1'b0),
     .d   (pfail_req),
     .q   (pfail)
   );

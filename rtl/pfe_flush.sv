@@ -76,8 +76,8 @@ module pfe_flush #(
     start_seen <= start_tgl;
   end
 
-  // A level of pfail held through a reset is copied, so it does not start
-  // a flush when the reset ends.
+  // pfail comes from a synchronizer without reset, so pfail_last follows the
+  // pin's level through a reset and a level held through it starts no flush.
   logic pfail_last;
   logic request;
   logic launch;
@@ -142,11 +142,15 @@ module pfe_flush #(
   // hold events while the CSR receivers are masked
   // The receivers ignore toggles until two clk_csr cycles after both resets
   // end, so events are kept pending here for six clk_core cycles after that.
+  // clk_csr samples a toggle once in two clk_core cycles, so a toggle that
+  // changed in the last cycle keeps a new event pending for one more cycle:
+  // no toggle changes twice within one clk_csr cycle.
   logic [2:0] event_hold_count;
   logic       event_hold;
-  logic       done_pending;
-  logic       frame_err_pending;
-  logic       order_err_pending;
+  logic [2:0] event_now;
+  logic [2:0] event_pending;
+  logic [2:0] event_recent;
+  logic [2:0] event_send;
 
   always_ff @(posedge clk) begin
     if (rst || csr_rst) begin
@@ -158,38 +162,30 @@ module pfe_flush #(
 
   assign event_hold = csr_rst | (event_hold_count != 3'd0);
 
+  // bit 0 DONE, bit 1 FRAME_ERR, bit 2 ORDER_ERR
+  assign event_now = {launch & repeated, frame_err, finish};
+  assign event_send = (event_now | event_pending) & ~event_recent & {3{~event_hold}};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_pending <= 1'b0;
-      frame_err_pending <= 1'b0;
-      order_err_pending <= 1'b0;
-    end else if (event_hold) begin
-      done_pending <= done_pending | finish;
-      frame_err_pending <= frame_err_pending | frame_err;
-      order_err_pending <= order_err_pending | (launch & repeated);
+      event_pending <= '0;
     end else begin
-      done_pending <= 1'b0;
-      frame_err_pending <= 1'b0;
-      order_err_pending <= 1'b0;
+      event_pending <= (event_now | event_pending) & ~event_send;
     end
   end
 
   // event toggles, reset from either side
   always_ff @(posedge clk) begin
     if (rst || csr_rst) begin
+      event_recent <= '0;
       done_tgl <= 1'b0;
       frame_err_tgl <= 1'b0;
       order_err_tgl <= 1'b0;
-    end else if (!event_hold) begin
-      if (finish || done_pending) begin
-        done_tgl <= ~done_tgl;
-      end
-      if (frame_err || frame_err_pending) begin
-        frame_err_tgl <= ~frame_err_tgl;
-      end
-      if ((launch && repeated) || order_err_pending) begin
-        order_err_tgl <= ~order_err_tgl;
-      end
+    end else begin
+      event_recent <= event_send;
+      done_tgl <= done_tgl ^ event_send[0];
+      frame_err_tgl <= frame_err_tgl ^ event_send[1];
+      order_err_tgl <= order_err_tgl ^ event_send[2];
     end
   end
 
