@@ -103,7 +103,11 @@ their pins. Each must be held low for at least 24 ns, so that every synchronizer
 it and every handshake between the domains clears. They may be applied in any order
 and alone. After ``rst_fab_n`` alone the egress sends the oldest page not yet
 accepted again from row 0, so the fabric must reset its own receive state with the
-same reset. The specification (section Resets) gives what each reset does alone.
+same reset. Beats that are taken after ``rst_fab_n`` falls, before the block's
+synchronized reset acts (up to 4 beats), count as taken, and a page that they
+complete is not sent again. Your side must keep them, or hold ``eg_ready`` low while
+``rst_fab_n`` is low. The specification (section Resets) gives what each reset does
+alone.
 
 Test
 ----

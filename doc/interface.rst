@@ -59,12 +59,13 @@ eg_last        out   1      last beat of a page (row 511), or an abort beat
 
 Once ``eg_valid`` is high, the beat and its tags hold until it is taken, through a
 ``clk_core`` reset as well. Only a ``clk_fab`` reset withdraws a beat. While
-``eg_ready`` is high, a beat is offered in every cycle of a stripe.
+``eg_ready`` is high, the beats of a page follow in every cycle, and from the second
+stripe of a flush on, while the host keeps up, so do the pages.
 
 A page is seen as 512 beats ending with ``eg_last``. A cut page is seen in one of two
 ways:
 
-* after a ``clk_core`` reset, as fewer than 512 beats followed by one abort beat
+* after a ``clk_core`` reset, as 1 to 511 beats followed by one abort beat
   (``eg_kind`` 3, ``eg_last`` 1, ``eg_die`` of the cut page, zero data), after which
   the page is never completed;
 * after a ``clk_fab`` reset, which resets the fabric's side too, as fewer than 512
@@ -99,11 +100,12 @@ csr_irq        out   1      ``STATUS.DONE`` and ``CTRL.IRQ_EN``, registered
 Every ready and valid output of the slave comes from a register. ``csr_awready`` is
 high while no write address is held and no write response is waiting, and
 ``csr_wready`` likewise for the write data, so the address and the data can be taken
-in either order. The register is written in the cycle after both are held, and the
-response is offered from the next cycle. ``csr_arready`` is high while no read response
-is waiting, and the read data is offered in the cycle after the address is taken. A byte with its strobe low keeps its value. A write to an address with no
-register changes nothing and returns SLVERR, and a read of one returns zero and
-SLVERR.
+in either order. In the cycle after the later of the address and data handshakes,
+the register holds the new value and ``csr_bvalid`` is high. ``csr_arready`` is high
+while no read response is waiting, and the read data is offered in the cycle after
+the address is taken. A byte with its strobe low keeps its value. A write to an
+address with no register changes nothing and returns SLVERR, and a read of one
+returns zero and SLVERR.
 
 Other ports
 ~~~~~~~~~~~
@@ -127,8 +129,24 @@ scan_out       out   16     chain outputs
 
 ``pfail_req`` must stay high for at least two ``clk_core`` cycles to be seen. A rising
 edge while a flush is in progress is ignored. A level held high through a ``clk_core``
-reset starts no flush when the reset ends: a new rising edge is needed. In mode func ``test_mode`` and
-``scan_en`` are 0.
+reset starts no flush when the reset ends: a new rising edge is needed. In mode func
+``test_mode`` and ``scan_en`` are 0.
+
+You can rely on these latencies:
+
+============================================ ==============================================
+Event                                        Response
+============================================ ==============================================
+``pfail_req`` edge that starts a flush       ``in_ready`` rises within 4 ns.
+START write that starts a flush              ``in_ready`` rises 3 ``clk_core`` cycles after
+                                             ``csr_bvalid`` rises.
+Fabric takes the last beat of a flush        ``STATUS.DONE`` is set within 6 ns, and
+                                             ``csr_irq`` (with ``CTRL.IRQ_EN`` set) rises
+                                             within 8 ns.
+``rst_core_n`` falls, ``eg_ready`` high      The egress takes at most 4 more beats and
+                                             offers the abort beat, where one is due,
+                                             within 10 ``clk_fab`` cycles of the fall.
+============================================ ==============================================
 
 Registers
 ---------
@@ -168,27 +186,40 @@ and hold their values after the flush.
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
-============================================ ==============================================
-Case                                         Outcome
-============================================ ==============================================
-AXI write and read of one register in the    The read returns the value before the write.
-same cycle
-Write of START while BUSY reads 1, or while Ignored.
-``rst_core_n`` is active
-START write and ``pfail_req`` rising in the  One flush starts.
-same cycle
-Write of ORDER0 or ORDER1 during a flush     Stored, used from the next flush on.
-W1C write to DONE in the ``clk_csr`` cycle in DONE stays set: the new event wins.
-which the DONE event arrives
-Egress read and parity read of slot 0 or 1   The egress read goes first; the parity read
-in one cycle                                 waits, and the intake may slow.
-Parity write and egress read of the parity   Cannot meet: parity rows of a stripe are
-SRAMs                                        written only after the previous parity page
-                                             has been accepted.
-Record write and map-page read of the        The map-page read goes first; up to 8 closed
-extent ring in one cycle                     records wait in a queue, and the intake
-                                             stops while the queue is full.
-============================================ ==============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Case
+     - Outcome
+   * - AXI write and read of one register in the same cycle
+     - The read returns the value before the write.
+   * - Write of START while BUSY reads 1, or while ``rst_core_n`` is active
+     - Ignored.
+   * - START write and ``pfail_req`` rising in the same cycle
+     - One flush starts.
+   * - Write of ORDER0 or ORDER1 that lands less than 4 ns after a ``pfail_req`` edge
+       that starts a flush
+     - The flush copies the old or the new value of that register.
+   * - Write of ORDER0 or ORDER1 at any other time during a flush
+     - Stored, used from the next flush on.
+   * - ``pfail_req`` rising less than 4 ns after the fabric takes the last beat of a
+       flush
+     - Ignored, or starts a new flush.
+   * - ``rst_core_n`` falling less than 4 ns after the fabric takes the last beat of a
+       flush
+     - The flush may end without DONE.
+   * - W1C write to DONE, FRAME_ERR or ORDER_ERR in the ``clk_csr`` cycle in which that
+       bit's event arrives
+     - The bit stays set: the new event wins.
+   * - Egress read and parity read of slot 0 or 1 in one cycle
+     - The egress read goes first; the parity read waits, and the intake may slow.
+   * - Parity write and egress read of the parity SRAMs
+     - Cannot meet: parity rows of a stripe are written only after the previous parity
+       page has been accepted.
+   * - Record write and map-page read of the extent ring in one cycle
+     - The map-page read goes first; up to 8 closed records wait in a queue, and the
+       intake stops while the queue is full.
 
 Resets
 ------

@@ -61,18 +61,19 @@ Throughput
 The egress sends 32 bytes per ``clk_fab`` cycle, 51.2 GB/s, and a page every 512
 cycles. Every page of a stripe takes the same time at the egress, so the sustained
 rate of data pages is 51.2 x SLOTS / (SLOTS + 2) GB/s, 38.4 GB/s at six slots. The
-intake takes at most 44.8 GB/s less one header beat per chunk. The worst chunk for
-the intake is 513 bytes, one header and 17 data beats, or 39.9 GB/s, so the egress
-sets the rate at four to seven slots. The parity unit also holds the intake for a
-few cycles at each page end (see Parity). Only six slots are simulated, so the figures
-for other slot counts are derived, not measured. From the second stripe of a flush on, while the
-host keeps up and ``eg_ready`` is high, the egress sends a beat in every ``clk_fab``
-cycle. The first stripe starts with an empty engine, so its pages leave as they fill.
+first stripe of a flush starts with an empty engine, so its pages leave as they fill,
+and the egress holds this rate from the second stripe on (see the interface
+description, Egress). The intake takes at most 44.8 GB/s less one header beat per
+chunk. The worst chunk for the intake is 513 bytes, one header and 17 data beats, or
+39.9 GB/s, so the egress sets the rate at four to seven slots. The parity unit also
+holds the intake for a few cycles at each page end (see Parity). Only six slots are
+simulated, so the figures for other slot counts are derived, not measured.
 
-At eight slots a stripe needs a data page every 560 ``clk_core`` cycles, and chunks of
-513 to 523 bytes (and some lengths up to 610) fill a page in up to 572 cycles, so the
-intake then sets the rate, about 2% below the egress rate. The planned six slots keep
-4.3% of margin.
+At eight slots a stripe needs a data page every 560 ``clk_core`` cycles. Chunks of 513
+to 528 bytes, and some lengths up to about 680, let the intake set the rate, up to
+about 2.6% below the egress rate. The planned six slots keep 4.3% of margin and met
+the sustained-intake target (0.999 of the egress rate) at every chunk length tried,
+513 to 4096 bytes.
 
 Frame format
 ------------
@@ -98,8 +99,8 @@ bytes ``32j`` to ``32j + 31``. The last beat carries ``LENGTH - 32(n - 1)`` byte
 its low lanes, and its upper lanes are ignored.
 
 An end-of-stream frame is the header alone, with ``in_last`` set. Its other fields
-are ignored. An end-of-stream header without ``in_last`` ends the flush all the same,
-and no further beat is taken in that flush.
+are ignored. An end-of-stream header without ``in_last`` ends the flush all the same
+and does not set ``STATUS.FRAME_ERR``. No further beat is taken in that flush.
 
 Framing errors
 ~~~~~~~~~~~~~~
@@ -108,7 +109,8 @@ A bad frame never costs more than its declared length in the pages and one trail
 entry, so the page and stripe bounds hold for any input.
 
 * A chunk whose ``in_last`` comes before its declared length is padded with zero
-  bytes to that length. ``in_ready`` is low while the padding is generated.
+  bytes to that length. ``in_ready`` is low while the padding is generated, at one
+  padding beat per cycle.
 * A chunk that runs past its declared length is cut there. Its remaining beats are
   accepted and dropped up to and including the beat with ``in_last``.
 * A LENGTH below 512 is taken as 512, and one above 4096 as 4096.
@@ -213,9 +215,10 @@ Die order
 
 The die order table (``ORDER0`` and ``ORDER1``) holds ``SLOTS + 2`` die IDs of 4
 bits. The engine copies it when a flush starts, and the copy is used for the whole
-flush, so writes to the table during a flush act on the next flush only. If the copy
-holds the same ID twice, the flush uses the order 0, 1, ..., SLOTS + 1 instead and
-``STATUS.ORDER_ERR`` is set.
+flush, so writes to the table during a flush act on the next flush only (the
+interface description, Requests that meet, gives a write that lands as the flush
+starts). If the copy holds the same ID twice, the flush uses the order 0, 1, ...,
+SLOTS + 1 instead and ``STATUS.ORDER_ERR`` is set.
 
 Egress
 ------
@@ -398,19 +401,26 @@ ends.
 Reset      What it does alone
 ========== =========================================================================
 rst_core_n Ends the flush: every page in the slots and parity SRAMs is lost and the
-           engine is idle. The egress finishes the beat that it presents, then sends an
-           abort beat if a page was in progress, and sends nothing more until both
-           ``clk_core`` and ``clk_fab`` are out of reset. The CSR registers keep their
-           values, ``STATUS.BUSY`` clears, and no ``STATUS.DONE`` or interrupt follows.
-           The count of pages accepted ignores the beat held through the reset and
-           the abort beat, so they free nothing in a later flush.
+           engine is idle. The egress may still send a few beats (the interface
+           description gives the bound under Other ports), then sends an abort beat
+           if 1 to 511 beats of a page were taken. A page with no beat taken gets no
+           abort beat, and a page whose row 511 was the beat held through the reset
+           is complete. The egress then sends nothing more until both ``clk_core``
+           and ``clk_fab`` are out of reset. ``CTRL``, ``ORDER0``, ``ORDER1`` and the
+           DONE, FRAME_ERR and ORDER_ERR bits keep their values, ``STATUS.BUSY`` and
+           the counters clear, and no ``STATUS.DONE`` or interrupt follows (the
+           interface description, Requests that meet, gives a reset just after the
+           last beat). The count of pages accepted ignores the beat held through the
+           reset and the abort beat, so they free nothing in a later flush.
 rst_fab_n  Clears the egress FIFO and the egress port, so ``eg_valid`` falls and the page
            in progress is cut. The pass-through side band clears. The flush continues:
            once both sides are out of reset, the oldest page not yet accepted is sent
            again from row 0, followed by every later page. No page is lost or repeated
            after it has been accepted whole, because the count of accepted pages that
            crosses back to ``clk_core`` is not cleared by this reset.
-rst_csr_n  Returns every CSR register to its reset value. A flush in progress
+rst_csr_n  Returns ``CTRL``, the DONE, FRAME_ERR and ORDER_ERR bits, ``ORDER0`` and
+           ``ORDER1`` to their reset values. ``STATUS.BUSY`` and the four counters
+           show the ``clk_core`` side and keep their values. A flush in progress
            continues with its own copy of the die order table, and its completion sets
            ``STATUS.DONE`` in the reset registers. No command is repeated and no event
            is invented.
