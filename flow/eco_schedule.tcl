@@ -162,9 +162,24 @@ foreach entry $buffers {
         set net [[$inst findITerm Y] getNet]
         $inst setDoNotTouch 0
         $net setDoNotTouch 0
-        set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
-        set delay [insert_buffer -buffer_cell [lindex $sizes 0] -net [get_nets [$net getName]] \
-                       -buffer_name ${name}_delay -net_name ${name}_delay -location $location]
+        if {[llength $pins] == 1} {
+            # Put a lone pin's delay buffer beside the pin, on a net of its own
+            # The routed wire then stays on the schedule buffer's net and ends at
+            # the delay buffer. Beside the schedule buffer, the delay buffer took
+            # that wire over, and routed again it read 19 fF and 2.2 kohm where it
+            # had 13 fF and 1.2 kohm, 48 ps later than sized (slot 1's SRAM).
+            set pin_box [[$block findInst [get_full_name [get_property [lindex $pins 0] instance]]] findITerm \
+                             [get_property [lindex $pins 0] lib_pin_name]]
+            set pin_box [$pin_box getBBox]
+            set location [list [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}] \
+                              [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]]
+            set delay [insert_buffer -buffer_cell [lindex $sizes 0] -load_pins $pins \
+                           -buffer_name ${name}_delay -net_name ${name}_delay -location $location]
+        } else {
+            set location [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+            set delay [insert_buffer -buffer_cell [lindex $sizes 0] -net [get_nets [$net getName]] \
+                           -buffer_name ${name}_delay -net_name ${name}_delay -location $location]
+        }
         if {[catch {$delay getName} delay_name]} {
             set delay_name [get_full_name $delay]
         }

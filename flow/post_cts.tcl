@@ -7,10 +7,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 lassign $::env(CORNERS) slow fast
 
-# Find the tree nets of clk_core that no clock gate drives
-# Each is a buffer's output, with its arrival at the slow corner and its box.
-# The root buffer's net stays untouched, because a branch there would slow
-# every register.
+# Find the pins of the tree nets of clk_core that no clock gate drives
+# Each tap is a pin of such a net (the buffer's output or one of its loads),
+# with its own arrival at the slow corner and its box. Taken whole, a net
+# counted its driver's arrival for the far end of wires of up to 170 um, and
+# the buffer stood at the edge of the net's box, away from its wires: slot
+# 1's SRAM pins came out 30 and 57 ps late. The root buffer's net stays
+# untouched, because a branch there would slow every register.
 set root [$block findInst u_mux_core.u_mux]
 proc tree_depth {inst root} {
     for {set depth 0} {$depth < 32} {incr depth} {
@@ -29,19 +32,26 @@ proc tree_depth {inst root} {
     return 0
 }
 set taps {}
+set tap_nets 0
 foreach inst [$block getInsts] {
     if {![string match clkbuf_* [$inst getName]] || [tree_depth $inst $root] < 2} {
         continue
     }
     set net [[$inst findITerm Y] getNet]
-    set time [clock_arrival [get_pins [$inst getName]/Y] clk_core $slow]
-    if {$time ne ""} {
-        lappend taps [list $net $time [$net getTermBBox]]
+    incr tap_nets
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] ne $inst && [$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set time [clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] clk_core $slow]
+        if {$time ne ""} {
+            lappend taps [list $net $time [$iterm getBBox]]
+        }
     }
 }
-puts "post cts: [llength $taps] ungated tree nets of clk_core to hang scheduled pins on"
+puts "post cts: [llength $taps] pins on $tap_nets ungated tree nets of clk_core to hang scheduled pins on"
 
-# Pick the tree net that brings the pins nearest the target, among the nets
+# Pick the tap that brings the pins nearest the target, among the taps
 # whose arrival lies between two bounds
 # The new wire to the buffer is taken to add 0.25 ps a micrometre, and a near
 # net wins over a far one that is as good. A reach above 0 leaves out nets
@@ -67,7 +77,7 @@ proc pick_tap {taps target stage x y dbu earliest latest {reach 0}} {
     return $best
 }
 
-# Point of a tap net's box nearest to the pins, in micrometres
+# Point of a tap's box nearest to the pins, in micrometres
 proc tap_point {box x y dbu} {
     set near_x [expr {min(max($x, [$box xMin]), [$box xMax])}]
     set near_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
@@ -110,8 +120,8 @@ proc size_buffer {inst pins target sizes corner} {
     return [dict get $tried $best]
 }
 
-# Hang clock pins on a tree net through one new buffer beside that net
-# The buffer stands at the point of the net's box nearest to the pins, so that
+# Hang clock pins on a tree net through one new buffer beside a pin of that net
+# The buffer stands beside the tap pin, so that
 # the wire to the pins hangs on the buffer's output: beside the pins, it hung on
 # the tree net, and in one run eight SRAM buffers up to 92 um from their tap
 # nets made the branches below those nets 30 to 40 ps late (skew 61.5 ps,
@@ -162,13 +172,15 @@ proc hang_pins {name iterms taps target stage location sizes corner reach} {
         }
     }
 
-    # Go back to the best net and size
+    # Go back to the best tap and size
+    # Taps on one net differ in place, so the place is compared too.
     lassign $best error net distance time size near
-    if {[[$inst findITerm A] getNet] ne $net || [[$inst getMaster] getName] ne $size} {
+    set place [lmap value $near {expr {round($value * $dbu)}}]
+    if {[[$inst findITerm A] getNet] ne $net || [[$inst getMaster] getName] ne $size || [$inst getLocation] ne $place} {
         $inst setDoNotTouch 0
         [$inst findITerm A] disconnect
         [$inst findITerm A] connect $net
-        $inst setLocation {*}[lmap value $near {expr {round($value * $dbu)}}]
+        $inst setLocation {*}$place
         $inst swapMaster [[ord::get_db] findMaster $size]
         $inst setDoNotTouch 1
         estimate_parasitics -placement
