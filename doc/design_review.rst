@@ -218,8 +218,8 @@ Review of the revised plan
        parity page enters the ring only after the stripe's data pages.
      - ``eos``, ``workload``
    * - T3
-     - At eight slots, chunks of 513 to 523 bytes fill a page in 572 cycles against the
-       560 that the egress rate needs, so the stated rate is missed by 2%.
+     - At eight slots, chunks of 513 to 528 bytes (and some lengths up to about 680) let
+       the intake set the rate, up to about 2.6% below the egress rate.
      - serious
      - The specification states the intake-limited rate at eight slots. The design is
        built with six slots, which keep 4.3% of margin.

@@ -54,7 +54,8 @@ pfe_sram_256x128  the same with 128-bit data
 pfe_clock_gate    clk, en, test_en, gclk (ICG cell; ``test_en`` is ``scan_en``)
 pfe_clock_mux     clk_func, clk_test, sel, clk_out (``clk_test`` when ``sel`` is 1)
 pfe_sync          clk, rst, d, q: two flip-flops, parameter WIDTH (each bit synchronized
-                  on its own)
+                  on its own); ``rst`` clears the second; the ``pfail_req`` synchronizer
+                  has ``rst`` tied to 0
 pfe_reset_sync    clk, rst_n_in, rst: three flip-flops with no reset of their own; ``rst``
                   rises three cycles after the input falls and falls three cycles after
                   it rises
@@ -380,7 +381,10 @@ stripe cannot start its page 2 or close short before then. The parity page of a 
 after all its data pages, and the map page after the parity page, whatever order the
 events come in. The flush ends after ``eos_done`` once every page of every closed
 stripe (``close_pages + 2`` each) has been accepted. Events for the CSR unit that
-happen while the toggle mask is active are held as pending and sent when it ends.
+happen while the toggle mask is active are held as pending and sent when it ends, and
+an event in the cycle after its toggle changed is held one cycle, so that no toggle
+changes twice within one ``clk_csr`` cycle. ``pfail`` comes from a synchronizer without
+reset, so a level held through ``core_rst`` is no edge when the reset ends.
 
 Egress reader: pfe_gather and pfe_crc32c (core_clk)
 ---------------------------------------------------

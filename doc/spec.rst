@@ -431,7 +431,11 @@ are reset by either reset, and the receiving end ignores the toggle from the fir
 cycle in which either reset is active until two cycles after both have ended, so a
 reset of one side alone neither repeats a command nor creates an event. An event of
 the ``clk_core`` side in that window is held as pending and sent once the window has
-ended, so a flush that ends during a ``clk_csr`` reset still sets DONE.
+ended, so a flush that ends during a ``clk_csr`` reset still sets DONE. Because
+``clk_csr`` samples a toggle once in two ``clk_core`` cycles, a toggle never changes in
+two adjacent ``clk_core`` cycles: an event that comes in the cycle after its toggle
+changed is held one cycle, so two events in adjacent cycles (a bad header and an early
+``in_last``, say) still set the bit.
 
 Clocks and modes
 ----------------

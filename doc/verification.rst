@@ -30,7 +30,10 @@ Run          What it covers
 workload     sustained random chunks of 512 to 4096 bytes (513 often), contiguous and
              scattered LBAs, egress always ready; prints the throughput figures
 boundary     page boundaries at every byte offset of a row, 33-entry trailers
-frames       short and long frames, lengths out of range, reserved kinds
+frames       short and long frames, lengths out of range, reserved kinds; a bad header
+             and an early ``in_last`` in adjacent ``clk_core`` cycles, in both
+             ``clk_csr`` phases, and frame errors held through a ``clk_csr`` reset
+             or a reset of both sides followed by a new one, each setting FRAME_ERR
 stalls       random egress backpressure and intake gaps; a map page held back until end
              of stream closes the next stripe in either half of the extent ring; a
              lane sweep under patterned backpressure
@@ -39,8 +42,11 @@ eos          end of stream with a partial page, stripes of one and two pages, a 
 csr          register access, strobes, SLVERR, a read and a write of one register in
              one cycle, W1C, the die order rewritten during a flush, a repeated die ID,
              START while busy, ``pfail_req``
-reset_core   ``rst_core_n`` alone in mid-page under backpressure: the held beat, the
-             abort beat, a new flush, an intake beat in the first cycle after reset
+reset_core   ``pfail_req`` high through the power-on reset, through a ``rst_core_n``
+             pulse in mid-stream and after DONE, and rising inside one: no flush
+             until a new edge; then ``rst_core_n`` alone in mid-page under
+             backpressure: the held beat, the abort beat, a new flush, an intake
+             beat in the first cycle after reset
 reset_fab    ``rst_fab_n`` alone during a data page and during the parity page: the cut
              page is sent again from row 0
 reset_csr    ``rst_csr_n`` alone after a DONE event and with the START toggle at 1
@@ -157,6 +163,12 @@ Weaknesses
 * A W1C write of DONE in the very cycle in which the DONE event arrives cannot be
   aligned from the ports, so it is not tested.
 * An end-of-stream header without ``in_last`` is not tested.
+* After a ``clk_csr`` reset alone, a held event is always sent in the second
+  ``clk_core`` cycle of a ``clk_csr`` cycle, where a new event in the next cycle
+  never cancelled it, even before the toggles were spaced. The ``frames`` run reaches
+  the cancelling phase only through a reset of both sides with ``rst_core_n``
+  released last. A held DONE followed by a second DONE in the next cycle is not tested,
+  because no flush can end that soon after another.
 * The parity checker's bounds are derived from the RTL and seen in simulation at six
   slots, not proved. The read that meets an open read-modify-write is seen failing
   only on the planted copy that reads pair 254's address for the trailer pair.
