@@ -39,7 +39,7 @@ SDC_SHIFT := constraints/pfe_shift.sdc
 FLOW_CONFIG := flow/config.mk
 FLOORPLAN_SCRIPTS := flow/config.mk flow/columns.tcl flow/pins.tcl flow/macros.tcl flow/regions.tcl flow/pdn.tcl flow/dont_use.tcl flow/synchronizers.tcl \
                      flow/post_floorplan.tcl $(wildcard flow/scan/swap.tcl)
-PLACE_SCRIPTS := flow/place.mk flow/post_global_place.tcl flow/scan/enable_tree.tcl flow/synchronizers.tcl flow/report_place.tcl $(wildcard flow/scan/stitch.tcl)
+PLACE_SCRIPTS := flow/place.mk flow/post_global_place.tcl flow/channel_strays.tcl flow/columns.tcl flow/scan/enable_tree.tcl flow/synchronizers.tcl flow/report_place.tcl $(wildcard flow/scan/stitch.tcl)
 CTS_SCRIPTS := flow/cts.mk flow/skew_schedule.tcl flow/clock_arrival.tcl flow/pre_cts.tcl flow/post_cts.tcl flow/shift_mode.tcl
 ROUTE_SCRIPTS := flow/route.mk flow/pre_global_route.tcl flow/post_global_route.tcl flow/check_enable_tree.tcl flow/shift_mode.tcl
 ECO_SCRIPTS := flow/eco_schedule.tcl flow/check_enable_tree.tcl flow/skew_schedule.tcl flow/clock_arrival.tcl $(SDC_FUNC) $(SDC_SHIFT)
@@ -128,6 +128,7 @@ $(BUILD)/place.done: $(BUILD)/place.inputs
 	$(FLOW) $(FLOW_KEEP) place
 	$(FLOW) $(FLOW_KEEP) place_repair_timing
 	cp $(FLOW_RESULTS)/3_6_place_repair_timing.odb $(FLOW_RESULTS)/3_place.odb
+	DATABASE=$(FLOW_RESULTS)/3_place.odb $(pnr_script) flow/channel_strays.tcl
 	cp $(FLOW_RESULTS)/3_place.odb $(BUILD)/place.odb
 	DATABASE=$(BUILD)/place.odb DEF=$(BUILD)/place.def $(pnr_script) flow/write_def.tcl
 	DATABASE=$(BUILD)/place.odb SDC=$(FLOW_RESULTS)/3_place.sdc LIBS="$(SYNTH_LIBS)" \

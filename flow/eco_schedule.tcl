@@ -515,7 +515,10 @@ foreach entry $hold_pins {
 # as short enough, while the routed wire from a macro pin took up to 438 ps
 # at SS (165 um from slot 2's read data to a gather chain mux in one run).
 # Each such wire of over 100 ps gets a buffer halfway between its driver and
-# the load, which then drives the load alone.
+# the load, which then drives the load alone. So does the wire of a weak
+# logic driver whose stage (cell and wire) takes over 120 ps into a load of
+# over 15 fF: a BUFx2 from the repair drove 22 fF of wire to a pass-through
+# input register in 150 ps, and sign-off read that input 1.8 ps short.
 set repeated {}
 foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 200 -endpoint_path_count 1 -slack_max 10] {
     set end_pin [get_property $path endpoint]
@@ -523,6 +526,7 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 20
         continue
     }
     set previous {}
+    set before {}
     foreach point [get_property $path points] {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
@@ -531,7 +535,16 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 20
             set driver_pin [lindex $previous 0]
             set wire_delay [expr {$arrival - [lindex $previous 1]}]
             set load_name [get_full_name $pin]
-            if {$wire_delay > 100 && ![dict exists $repeated $load_name] && ![get_property $driver_pin is_port]} {
+            set weak 0
+            if {[llength $before] && ![get_property $driver_pin is_port]
+                && ![get_property [lindex $before 0] is_port]
+                && [get_full_name [get_property [lindex $before 0] instance]] eq [get_full_name [get_property $driver_pin instance]]
+                && ![string match fakeram* [get_property [get_property $driver_pin instance] ref_name]]} {
+                set stage_delay [expr {$arrival - [lindex $before 1]}]
+                set load_cap [get_property [get_nets -of_objects $pin] capacitance]
+                set weak [expr {$stage_delay > 120 && $load_cap > 15}]
+            }
+            if {($wire_delay > 100 || $weak) && ![dict exists $repeated $load_name] && ![get_property $driver_pin is_port]} {
                 set driver_iterm [[$block findInst [get_full_name [get_property $driver_pin instance]]] \
                                       findITerm [get_property $driver_pin lib_pin_name]]
                 set load_inst [$block findInst [get_full_name [get_property $pin instance]]]
@@ -550,6 +563,7 @@ foreach path [find_timing_paths -path_delay max -scene slow -group_path_count 20
                 }
             }
         }
+        set before $previous
         set previous [list $pin $arrival]
     }
 }
