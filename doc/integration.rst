@@ -45,13 +45,13 @@ Clocks
 ============ ============== ============================== ==============================
 Clock        Period         Register arrival at SS         Register arrival at FF
 ============ ============== ============================== ==============================
-``clk_core`` 714.2857 ps    268.4 to 302.1 ps              172.0 to 206.0 ps
-``clk_csr``  1428.5714 ps   262.8 to 274.7 ps              179.5 to 190.6 ps
-``clk_fab``  625 ps         260.4 to 284.2 ps              177.5 to 194.4 ps
+``clk_core`` 714.2857 ps    247.9 to 285.3 ps              156.8 to 192.3 ps
+``clk_csr``  1428.5714 ps   244.7 to 252.5 ps              167.3 to 176.6 ps
+``clk_fab``  625 ps         252.2 to 268.0 ps              169.7 to 183.1 ps
 ``scan_clk`` 10 ns          through the three clock muxes  not used by the budgets
 ============ ============== ============================== ==============================
 
-The arrivals are those of the release database (run release-1.3), from the clock
+The arrivals are those of the release database (run release-1.4), from the clock
 pin to the registers, read by the project's clock check on the extracted routing.
 The SRAM clock pins are scheduled 60 ps before the mean ``clk_core`` arrival, as the
 specification's skew schedule states.
@@ -148,8 +148,8 @@ y 62  73, 175, 278                      26, 123, 226, 323
 
 The two rows repeat at y 112 and 162, and again at 212 and 262.
 
-With this feed the static drop of the release sign-off run was 1.91% on VDD
-and 1.84% on VSS, against a limit of 3% per rail (*est.*). Sign-off adds each macro's
+With this feed the static drop of the release sign-off run was 2.06% on VDD
+and 2.10% on VSS, against a limit of 3% per rail (*est.*). Sign-off adds each macro's
 Liberty power to the stated 9 and 5 mW of the two SRAM types, so this figure is
 conservative. A sparser bump array gives more drop, about as the square of the pitch.
 
@@ -189,55 +189,56 @@ Timing models against flat timing
 The hand-off target compares the models with flat timing of the final database with
 its SPEF, at the same arrivals at the pins. Inputs are compared by slack, outputs by
 the clock-to-output time from the ideal edge at the clock pin. The figures below come
-from that comparison on the release database (run release-1.3) and are in ps. The
+from that comparison on the release database (run release-1.4) and are in ps. The
 worst port of each group is shown.
 
 ================= ============ ================ ===== ===== ================
 Group             Check        Corner           Flat  Model Model with OCV
 ================= ============ ================ ===== ===== ================
-Intake in         setup slack  SS               116.5 116.5 116.5
-Intake in         hold slack   FF               10.7  10.7  10.7
-Intake out        to output    SS, max          563.2 536.6 563.4
-Intake out        to output    FF, min          275.5 289.9 275.4
-Pass-through in   setup slack  SS               36.3  36.3  36.3
-Pass-through in   hold slack   FF               1.8   1.8   1.8
-Pass-through out  to output    SS, max          532.1 506.9 532.2
-Pass-through out  to output    FF, min          237.5 249.8 237.3
-Egress in         setup slack  SS               59.4  59.4  59.4
-Egress in         hold slack   FF               24.2  24.2  24.2
-Egress out        to output    SS, max          537.3 512.1 537.8
-Egress out        to output    FF, min          237.0 249.4 236.9
-CSR in            setup slack  SS               103.2 103.2 103.2
-CSR in            hold slack   FF               17.9  17.9  17.9
-CSR out           to output    SS, max          788.0 751.1 788.6
-CSR out           to output    FF, min          280.3 295.0 280.2
+Intake in         setup slack  SS               110.3 110.3 110.3
+Intake in         hold slack   FF               22.6  22.6  22.6
+Intake out        to output    SS, max          597.4 568.9 597.4
+Intake out        to output    FF, min          284.7 299.4 284.4
+Pass-through in   setup slack  SS               28.1  28.1  28.1
+Pass-through in   hold slack   FF               6.6   6.6   6.6
+Pass-through out  to output    SS, max          535.5 509.6 535.1
+Pass-through out  to output    FF, min          228.4 240.4 228.4
+Egress in         setup slack  SS               47.0  47.1  47.1
+Egress in         hold slack   FF               33.1  31.4  31.4
+Egress out        to output    SS, max          548.7 522.5 548.6
+Egress out        to output    FF, min          233.7 246.0 233.7
+CSR in            setup slack  SS               157.1 157.1 157.1
+CSR in            hold slack   FF               28.2  28.2  28.2
+CSR out           to output    SS, max          728.1 694.7 729.4
+CSR out           to output    FF, min          254.5 267.9 254.5
 ================= ============ ================ ===== ===== ================
 
-The input checks of the models equal flat timing. The clock-to-output arcs hold no
-OCV derate: read alone, they are 25 to 37 ps early at SS for max and 12 to 15 ps late
-at FF for min, which hides setup and hold misses at your registers. You must time the
-block's instance with the same 5% cell derates as your own cells (late 1.05, early
-0.95). The models then stay within 1 ps of flat timing.
+The input checks of the models equal flat timing within 0.1 ps, but for the egress
+input's hold at FF, which the model reads 1.7 ps smaller. The clock-to-output arcs
+hold no OCV derate: read alone, they are 26 to 34 ps early at SS for max and 12 to
+15 ps late at FF for min, which hides setup and hold misses at your registers. You must
+time the block's instance with the same 5% cell derates as your own cells (late
+1.05, early 0.95). The models then stay within 2 ps of flat timing.
 
-The pass-through inputs keep only 1.8 ps of hold at FF here because the comparison has
-no input driver. Your driver and wire add to it, and the block's sign-off, with its
-``BUFx4_ASAP7_75t_R`` driver, reads at least +8.1 ps of hold over all paths (inside
-the egress FIFO) and more at every input port.
+The pass-through inputs keep only 6.6 ps of hold at FF here because the comparison
+has no input driver. Your driver and wire add to it, and the block's sign-off, with
+its ``BUFx4_ASAP7_75t_R`` driver, reads at least +7.2 ps of hold over all paths (in
+the egress FIFO's read pointer synchronizer) and more at every input port.
 
 Port margins at sign-off
 ------------------------
 
 The table gives the worst slack of each port group in flat timing of the release
-database (run release-1.3), at SS for setup and FF for hold, without input drivers.
+database (run release-1.4), at SS for setup and FF for hold, without input drivers.
 Sign-off, with its input driver, read the worst setup slack over all paths at
-+18.9 ps (a pass-through input), +66.6 ps on the bound of a scan input in mode func,
-and the worst hold slack at +8.1 ps (inside the block).
++2.5 ps (a pass-through input), +84.3 ps on the bound of a scan input in mode func,
+and the worst hold slack at +7.2 ps (inside the block).
 
 =================== ============= ============
 Group               Setup, SS     Hold, FF
 =================== ============= ============
-Intake in / out     116.5 / 113.8 10.7 / 81.0
-Pass-through in/out 36.3 / 27.0   1.8 / 47.5
-Egress in / out     59.4 / 47.5   24.2 / 47.1
-CSR in / out        103.2 / 80.5  17.9 / 103.3
+Intake in / out     110.3 / 56.5  22.6 / 103.8
+Pass-through in/out 28.1 / 5.1    6.6 / 45.3
+Egress in / out     47.0 / 22.0   33.1 / 50.6
+CSR in / out        157.1 / 118.9 28.2 / 85.5
 =================== ============= ============

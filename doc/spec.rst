@@ -640,15 +640,18 @@ unscheduled skew at most 60 ps.
 
 Two groups of clock pins are scheduled apart from the tree. Before the tree is built
 their pins leave the clock net. Afterwards each SRAM clock pin gets a buffer of its
-own beside the macro, and each cluster of loop flops within 25 um one buffer, driven
-from the tree net whose arrival comes nearest the offset. A loop cluster takes a
-net within 20 um of it where one fits, because its buffer stands on the tree net
-and a long wire to the flops breaks the 60 ps clock slew limit at TT (run
-route-17). The offsets count from the
+own, and each cluster of loop flops within 25 um one buffer. The buffer stands beside
+a pin of an ungated tree net (the net's driver or one of its loads), the pin whose own
+arrival, with 0.25 ps for each micrometre of new wire, comes nearest the offset, so
+that the long wire hangs on the buffer and not on the tree (run route-18). A loop
+cluster takes a pin within 20 um of it where one fits, because a long wire to the
+flops breaks the 60 ps clock slew limit at TT (run route-17). The offsets count from the
 mean arrival of ``clk_core`` at its registers at the slow corner, and each must be
 met within 15 ps there. After routing, an ECO on the extracted wiring resizes a
 group's buffer, adds a delay buffer after an early one, or moves a late one that no
 size mends to an earlier tree net within 150 um, and then routes those nets again.
+An SRAM pin's delay buffer stands beside the pin, so that the routed wire stays on
+the schedule buffer's net.
 It sizes these buffers only among sizes that keep their pins' clock slew within
 65 ps at SS, while any does.
 
@@ -671,10 +674,10 @@ loop flops              whether the intake takes the next beat, and ``fc_split``
 
 The plan also named the parity unit's read-modify-write flops, should placed timing
 ask for an offset. It does not: the read path from the parity macros and slots 0 and
-1 into ``cap`` is not among the worst paths of the release layout. The parity write
-data from ``cap_entry`` through the ring's six-way select and the XOR into
-``wr_data`` keeps 44.1 ps at SS in sign-off's slack check, beside the worst
-``clk_core`` path, an SRAM read into the gather chain at 43.2 ps (run release-1.3).
+1 into ``cap`` is not among the worst paths of the release layout. The worst path
+into the parity write data ``wr_data`` keeps 38.2 ps at SS in the flow's timing of
+the release database, where the worst ``clk_core`` path of sign-off's slack check
+keeps 18.5 ps, into the CRC (run release-1.4).
 No parity group is scheduled.
 
 An early clock gives setup time back as hold time at the fast corner, so the SRAM
@@ -684,22 +687,23 @@ on the routed design puts a delay buffer before each register input within 6 ps
 of a hold miss at FF, with a chain of them where the miss is larger (the
 synchronizer nets, which the flow keeps from repair, are mended only there).
 The same ECO puts a buffer halfway along each wire of over 100 ps on a register
-path within 10 ps of a setup miss at SS. Global routing reads some SRAM read data
+path within 10 ps of a setup miss at SS, and along the wire of a logic driver whose
+stage takes over 120 ps into a load of over 15 fF on such a path. Global routing reads some SRAM read data
 wires as short enough, while routed they took up to 438 ps (run route-16).
-The release database holds 9,353 hold buffers with 744.8 um2, 4.35% of the
-17,125.1 um2 of standard cells (``make check-cells``, run release-1.3).
+The release database holds 6,949 hold buffers with 573.3 um2, 3.35% of the
+17,125.6 um2 of standard cells (``make check-cells``, run release-1.4).
 
 The achieved arrivals below are offsets from the mean ``clk_core`` arrival at its
 registers, measured on the extracted routing of the release database (run
-release-1.3, the layout of route-17 rebuilt from a clean checkout) by the
+release-1.4, the layout of route-22 rebuilt from a clean checkout) by the
 project's clock check (``make check-clocks``). Only the slow corner is judged. At
 the fast corner the whole tree is faster, so the offsets shrink with it.
 
 =============== ======= ============================== ==============================
 Group           Offset  Achieved at SS (worst error)   Achieved at FF
 =============== ======= ============================== ==============================
-SRAM clock pins -60 ps  -69.0 to -55.9 ps (9.0 ps)     -50.4 to -29.2 ps
-Loop flops      -10 ps  -19.0 to -15.3 ps (9.0 ps)     -14.4 to -10.5 ps
+SRAM clock pins -60 ps  -69.4 to -51.5 ps (9.4 ps)     -44.6 to -26.2 ps
+Loop flops      -10 ps  -19.9 to -2.1 ps (9.9 ps)      -15.5 to -4.9 ps
 =============== ======= ============================== ==============================
 
 
@@ -753,4 +757,4 @@ both at a ``clk_fab`` tree buffer at such a row end beside the slot 5 macro (abo
 8 mV of the 21.8 mV came from the one-sided rail). M8 and M9 now stand at a 5.4 um
 pitch, which cuts the upper layers' share; sign-off's IR check of route-11 read
 1.77% on VDD and 2.18% on VSS, that of route-12 (release 1.1) 1.87% and 1.99%, and
-that of release 1.3 1.91% and 1.84%.
+that of release 1.3 1.91% and 1.84%, and that of release 1.4 2.06% and 2.10%.

@@ -117,7 +117,7 @@ Bench, twelve runs           all pass in Verilator and in the four-state simulat
 Sustained intake             38.381 GB/s against 38.362 (0.999 of 51.2 x 6/8)
 Payload rate                 38.157 GB/s
 Coverage                     passes the 90% bars on lines and branches
-Mutants                      passes the bars (27 of 30 and 17 of 20, run release-1.3)
+Mutants                      passes the bars (27 of 30 and 17 of 20, run release-1.4)
 ============================ ==========================================================
 
 Surviving mutants

@@ -50,3 +50,8 @@ release-1.3-a,decoded parity head read (db0438b),make signoff from a clean check
 route-17,decoded parity head read (db0438b),route-16 with the loop cluster on a tree net within 20 um: loop flop clock slew 50.4 ps at TT (flow extraction),110480,32.7,80.3,25.4,0,8.4,,0,,61.47,route-16.rst
 release-1.3,decoded parity head read (db0438b),make signoff from a clean checkout of 04b068e: SIGNOFF PASS; every own part passes; slots 0 and 1 and the parity unit in channel A,110480,43.2,75.6,18.9,0,8.1,,0,,61.47,release-1.3.rst
 release-1.3-release,decoded parity head read (db0438b),signoff run --release on the release-1.3 files (clean checkout of 04b068e): SIGNOFF PASS (29 passed, the record check among them),110480,43.2,75.6,18.9,0,8.1,,0,,61.47,release-1.3.rst
+route-18,power-fail level and toggle spacing (a6dd387),release 1.3's flow on the new netlist: SRAM group 65.1 ps from schedule and clk_core skew 64.6 ps after the ECO moved a buffer onto an upper tree net; shift hold -33.4 ps at FF,108321,9.7,44.8,3.1,0,-33.4,,0,,61.53,route-18.rst
+route-19,power-fail level and toggle spacing (a6dd387),schedule buffers hung beside a pin of their tree net: skew 45.7 ps; slot 1's odd SRAM 38.3 ps late after its delay buffer's wire was routed again,109867,16.8,57.1,10.4,0,7.4,,0,,61.53,route-18.rst
+route-20,power-fail level and toggle spacing (a6dd387),a lone pin's delay buffer beside the pin: SRAM group 9.0 ps and loop group 3.5 ps from schedule; sign-off slack electrical and routing pass,109867,16.7,57.1,10.4,0,7.4,,0,,61.53,route-18.rst
+route-21,power-fail level and toggle spacing (a6dd387),route-20's flow with the channel A stray moved back after placement repair: another clock tree; sign-off slack failed by 1.8 ps at a pass-through input behind a weak repair buffer,109273,7.1,116.2,2.6,0,7.4,,0,,61.53,route-18.rst
+route-22,power-fail level and toggle spacing (a6dd387),the ECO repeats the wire of a weak driver on near-critical paths: sign-off slack passes (+2.5 ps at a pass-through input),109274,7.1,116.2,6.5,0,7.4,,0,,61.53,route-18.rst
