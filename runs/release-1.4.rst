@@ -1,12 +1,13 @@
-release-1.4: make signoff from a clean checkout
-===============================================
+release-1.4: make signoff from a clean checkout, and the release run
+====================================================================
 
 Release 1.4 of Ecossaise-PFE is the layout of the RTL of commit ``a6dd387``: a
 ``pfail_req`` level held through a ``clk_core`` reset starts no flush, and no event
-toggle to ``clk_csr`` changes twice within one ``clk_csr`` cycle. It was laid out once,
-from synthesis with the frozen outline, by the flow of commits ``50b56ec`` and
-``9cf5f70`` (runs/route-18.rst), and built and judged from a clean checkout of commit
-``9cf5f70`` with ``build/`` an empty folder, at 8 threads for the flow.
+toggle to ``clk_csr`` changes twice within one ``clk_csr`` cycle. The two mends are
+one change of the netlist, laid out from synthesis with the frozen outline by the flow
+of commits ``50b56ec`` and ``9cf5f70`` (runs/route-18.rst), and built and judged from
+a clean checkout of commit ``9cf5f70`` with ``build/`` an empty folder, at 8 threads
+for the flow.
 
 First attempt
 -------------
@@ -55,6 +56,19 @@ rebuilt, no macro is a hardened block, no fault is listed, and the record was wr
 not compared. The equivalence part proved the final netlist equal to the RTL with no x
 setting in 12 s. The floorplan and placement checks of ``make test`` pass on its
 placed design (every register of the three channel units in channel A).
+
+Release run
+-----------
+
+``signoff run signoff/pfe.toml --release -j 8`` on the files of the same checkout
+(its kept ``build/``, and runs/signoff.csv as ``--record`` wrote it), from the start,
+35 minutes::
+
+    PASS  record       19 of 19 items passed, 0 s
+    figures: ... setup_slack_ns=0.002459 hold_slack_ns=0.007234 ... power_mw=296.09 ...
+    SIGNOFF PASS pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The figures equal those of the make signoff run.
 
 Worst paths of the slack check
 ------------------------------

@@ -55,3 +55,6 @@ route-19,power-fail level and toggle spacing (a6dd387),schedule buffers hung bes
 route-20,power-fail level and toggle spacing (a6dd387),a lone pin's delay buffer beside the pin: SRAM group 9.0 ps and loop group 3.5 ps from schedule; sign-off slack electrical and routing pass,109867,16.7,57.1,10.4,0,7.4,,0,,61.53,route-18.rst
 route-21,power-fail level and toggle spacing (a6dd387),route-20's flow with the channel A stray moved back after placement repair: another clock tree; sign-off slack failed by 1.8 ps at a pass-through input behind a weak repair buffer,109273,7.1,116.2,2.6,0,7.4,,0,,61.53,route-18.rst
 route-22,power-fail level and toggle spacing (a6dd387),the ECO repeats the wire of a weak driver on near-critical paths: sign-off slack passes (+2.5 ps at a pass-through input),109274,7.1,116.2,6.5,0,7.4,,0,,61.53,route-18.rst
+release-1.4-a,power-fail level and toggle spacing (a6dd387),make signoff from a clean checkout of 6ff0c5a (route-20 rebuilt): SIGNOFF PASS and every own part passed; the floorplan check of make test failed (a parity register 0.9 um outside channel A); release run stopped,109867,20.0,64.6,18.7,0,5.1,,0,,61.53,release-1.4.rst
+release-1.4,power-fail level and toggle spacing (a6dd387),make signoff from a clean checkout of 9cf5f70: SIGNOFF PASS; every own part passes; the floorplan check passes,109274,18.5,119.0,2.5,0,7.2,,0,,61.53,release-1.4.rst
+release-1.4-release,power-fail level and toggle spacing (a6dd387),signoff run --release on the release-1.4 files (clean checkout of 9cf5f70): SIGNOFF PASS (29 passed; the record check among them),109274,18.5,119.0,2.5,0,7.2,,0,,61.53,release-1.4.rst
